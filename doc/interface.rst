@@ -1,0 +1,467 @@
+Gyulor-PDM interface
+====================
+
+Gyulor-PDM has two clocks, two resets, a pixel input stream, a result output
+stream, an AXI4-Lite register port and test pins. Everything here is what a
+user of the block sees at its pins. The algorithm behind the results is in the
+specification (Gyulor-PDM specification, sections "Demosaic" and "Polarization
+results").
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. The stream and
+register ports follow AXI4-Stream and AXI4-Lite.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz (909 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``lite_clk``
+     - in
+     - 1
+     -
+     - register clock, ``core_clk`` divided by two outside the block
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - core
+     - two pixels: ``[11:0]`` even column, ``[27:16]`` odd column; other bits ignored
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - input beat accepted
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - core
+     - start of frame, on the first beat of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - end of line, on the last beat of each line
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - core
+     - two results: ``[63:0]`` even column, ``[127:64]`` odd column
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - output beat taken
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - core
+     - start of frame, on the first result beat of a frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - end of line, on the last result beat of each line
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - lite
+     - write address (byte address, bits ``[1:0]`` ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - lite
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - lite
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - lite
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - lite
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - lite
+     - write response
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - lite
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - lite
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - lite
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - lite
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - lite
+     - read response
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - lite
+     - read data handshake
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode: reset synchronizers bypassed, clock gates controllable
+   * - ``test_scan_en``
+     - in
+     - 1
+     - scan
+     - scan shift enable
+   * - ``test_scan_in``
+     - in
+     - 16
+     - scan
+     - scan chain inputs, chain 15 is the ``lite_clk`` chain
+   * - ``test_scan_out``
+     - out
+     - 16
+     - scan
+     - scan chain outputs, tied low in the RTL and stitched by the flow
+   * - ``test_mbist_en``
+     - in
+     - 1
+     - core
+     - memory BIST run request (level)
+   * - ``test_mbist_done``
+     - out
+     - 1
+     - core
+     - memory BIST finished
+   * - ``test_mbist_fail``
+     - out
+     - 1
+     - core
+     - memory BIST found a fault in at least one macro
+
+Clocks and resets
+-----------------
+
+``lite_clk`` is ``core_clk`` divided by two outside the block. Every rising edge
+of ``lite_clk`` coincides with a rising edge of ``core_clk`` at the pins, within
+the skew stated in the integration notes. All paths between the two clocks are
+timed as ordinary single-cycle paths.
+
+Each reset pin passes through a two-stage synchronizer in its own clock domain.
+Both edges of the reset are synchronized, so assertion and release take effect
+two clock edges after the pin changes. Every ready and valid output of a domain
+is forced low while that domain's synchronized reset is asserted. No flip-flop
+has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - input stream, line buffer sequencer, pixel pipeline, output FIFO,
+       frame configuration banks, error flags, parity counters, memory BIST
+   * - ``lite_rst_n``
+     - 4 ``lite_clk`` cycles (8 ``core_clk`` cycles)
+     - register file: configuration registers return to their reset values,
+       the AXI4-Lite channels return to idle
+
+The four cycles are two for the synchronizer, one for the synchronous reset to
+act and one of margin. The line buffer macros are not cleared by any reset.
+
+A reset of one domain alone:
+
+* ``core_rst_n`` alone. A frame in progress is abandoned. Beats of it that were
+  accepted but not yet output are lost, and no further result of that frame is
+  output. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second
+  ``core_clk`` edge after the pin falls until two edges after it rises. The
+  configuration registers keep their values. The error flags and parity
+  counters read 0 after the reset. The first beat after the reset must carry
+  ``s_axis_tuser``, otherwise it is dropped as described under "Malformed
+  input".
+* ``lite_rst_n`` alone. The configuration registers return to their reset
+  values. The core keeps running. A frame in progress finishes with the
+  configuration that it sampled at its start. The next frame samples the reset
+  values. An AXI4-Lite transaction that is outstanding when the synchronized
+  reset asserts is abandoned: an address or data beat already accepted is
+  discarded, no response is given for it, and ``s_axil_bvalid`` and
+  ``s_axil_rvalid`` fall. The master is expected to be reset together with the
+  register port. A write that has completed its response before the reset
+  asserts has taken effect.
+
+With ``test_mode`` at 1 the synchronizer outputs follow the reset pins directly.
+
+Input stream
+------------
+
+A frame is ``HEIGHT`` lines of ``WIDTH`` pixels, sent as ``WIDTH / 2`` beats a
+line, line after line. Pixel ``(r, c)`` of the frame is in beat ``c / 2`` of
+line ``r``, in the even or odd lane by ``c mod 2``. The mosaic is fixed: even
+rows hold 90 and 45 degrees (even and odd columns), odd rows hold 135 and 0
+degrees.
+
+``s_axis_tready`` is high whenever the engine can take a beat. It is low only:
+
+* while the output FIFO is full (output back-pressure),
+* while a start of frame waits for the previous frame's flush because its width
+  differs from the previous frame's,
+* while the core is in reset or running memory BIST (``test_mbist_en`` at 1).
+
+``s_axis_tready`` never depends combinationally on ``s_axis_tvalid`` or
+``m_axis_tready``.
+
+The configuration (``WIDTH``, ``HEIGHT``, ``BORDER``, ``FLAT_THRESHOLD``,
+``DOLP_THRESHOLD``) is sampled from the registers when the start-of-frame beat
+is accepted. A register write during a frame affects the next frame only. The
+results of each frame are computed with that frame's own sampled
+configuration, also where its last rows are output while the next frame is
+already being input.
+
+Malformed input
+---------------
+
+The engine counts beats against the sampled width and height. ``s_axis_tlast``
+is checked but never used for alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - flag in ``ERRORS``
+   * - beat without ``tuser`` while no frame is open
+     - beat accepted and dropped
+     - ``NO_SOF``
+   * - ``tuser`` on a beat that is not the first of a frame
+     - ``tuser`` ignored, the beat is a pixel beat of the open frame
+     - ``SOF_MID``
+   * - ``tlast`` on a beat that is not the last of a line
+     - ignored
+     - ``TLAST_EARLY``
+   * - no ``tlast`` on the last beat of a line
+     - ignored
+     - ``TLAST_MISSING``
+   * - ``WIDTH`` outside 16 to 4,096 or not a multiple of 4, or ``HEIGHT``
+       outside 4 to 4,096, at start of frame
+     - clamped into range, width rounded down to a multiple of 4
+     - ``CLAMPED``
+   * - next frame pauses longer than ``FLUSH_TIMEOUT`` cycles while it runs in
+       step with the previous frame's flush
+     - the flush goes on alone and finishes the previous frame, the paused
+       frame is abandoned (its later beats are dropped up to the next start of
+       frame, and it gives no results)
+     - ``ABORTED``
+
+A frame ends after its last counted beat, whatever ``tlast`` says. A frame is
+always output in full: ``HEIGHT`` lines of ``WIDTH / 2`` beats.
+
+Output stream
+-------------
+
+Each result beat holds two pixels of one line. The 64-bit lane of each pixel is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - ``[13:0]``
+     - S0
+     - unsigned, 0 to 8,190
+   * - ``[27:14]``
+     - S1
+     - two's complement, -4,095 to 4,095
+   * - ``[41:28]``
+     - S2
+     - two's complement, -4,095 to 4,095
+   * - ``[52:42]``
+     - degree of linear polarization
+     - unsigned, 1,024 for 1.0
+   * - ``[63:53]``
+     - angle of linear polarization
+     - unsigned, 0 to 2,047 for 0 to 180 degrees (2,048 is 180)
+
+``m_axis_tuser`` is high on the beat of pixels (0, 0) and (0, 1) of a frame,
+``m_axis_tlast`` on the last beat of each line. Beats come in raster order.
+``m_axis_tvalid`` and ``m_axis_tdata`` come from the output FIFO's registers.
+Once ``m_axis_tvalid`` is high the beat holds until ``m_axis_tready`` takes it.
+
+Throughput and latency. With ``m_axis_tready`` held high and input beats
+every cycle, the output carries one beat (two pixels) every cycle from the
+first result beat of a frame to its last. The first result beat of a frame
+leaves at most ``3 * WIDTH / 2 + 64`` cycles after the frame's first input
+beat is accepted.
+
+After the last beat of a frame the engine runs three flush lines and two
+beats on its own to output the frame's last three lines. A start of frame is
+accepted in any cycle of the flush, and the new frame's beats then run in step
+with the flush. If the new frame's width differs, its start-of-frame beat waits
+until the flush ends.
+
+Register map
+------------
+
+The register port is AXI4-Lite with 32-bit data and an 8-bit byte address.
+Write address and write data are accepted independently, in either order, one
+of each outstanding. The write response follows the cycle after both are
+held. A read is accepted when no read response is pending, and its data follow
+one cycle later. ``wstrb`` selects bytes of a writable register. An address not
+in the table reads 0 and ignores writes, with response ``SLVERR`` (2). Every
+other access answers ``OKAY`` (0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x47504401
+     - block identifier
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[0]`` clear parity counters (write 1, reads 0); ``[8]`` parity
+       injection armed (write 1 to arm, reads 1 until it has acted)
+   * - 0x08
+     - ``WIDTH``
+     - RW
+     - 4096
+     - ``[12:0]`` line width in pixels
+   * - 0x0C
+     - ``HEIGHT``
+     - RW
+     - 4096
+     - ``[12:0]`` frame height in lines
+   * - 0x10
+     - ``BORDER``
+     - RW
+     - 0
+     - ``[1:0]`` border mode: 0 mirror, 1 replicate, 2 zero, 3 mirror
+   * - 0x14
+     - ``FLAT_THRESHOLD``
+     - RW
+     - 64
+     - ``[13:0]`` gradient spread below which a pixel is treated as flat
+   * - 0x18
+     - ``DOLP_THRESHOLD``
+     - RW
+     - 0
+     - ``[10:0]`` degree below which the angle is reported as 0
+   * - 0x1C
+     - ``FLUSH_TIMEOUT``
+     - RW
+     - 4096
+     - ``[15:0]`` cycles that a paused frame may hold the previous frame's
+       flush; 0 never abandons it
+   * - 0x20
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` frame open; ``[1]`` flush running; ``[2]`` next frame in step
+       with the flush; ``[3]`` memory BIST done; ``[4]`` memory BIST fail;
+       ``[27:16]`` memory BIST fail map, one bit a macro
+   * - 0x24
+     - ``ERRORS``
+     - W1C
+     - 0
+     - ``[0]`` ``NO_SOF``; ``[1]`` ``SOF_MID``; ``[2]`` ``TLAST_EARLY``;
+       ``[3]`` ``TLAST_MISSING``; ``[4]`` ``ABORTED``; ``[5]`` ``CLAMPED``
+   * - 0x40 to 0x54
+     - ``PARITY_COUNT0`` to ``PARITY_COUNT5``
+     - RO
+     - 0
+     - ``[15:0]`` parity errors seen in line slot 0 (newest stored line) to 5
+       (oldest), saturating at 65,535
+
+Registers ``ERRORS``, ``STATUS`` and ``PARITY_COUNTn`` live in the core domain
+and read the value that they had one or two ``core_clk`` cycles before the read
+response.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A write and a read of the same register complete in the same ``lite_clk``
+  cycle: the read returns the value before the write.
+* A write of 1 to an ``ERRORS`` bit in the cycle when the core sets that bit:
+  the bit stays set.
+* A clear of the parity counters in the cycle when a counter would count: the
+  counter reads 0 afterwards (the clear wins).
+* Parity injection. Writing ``CONTROL[8]`` arms the injection. The next word
+  that the line buffer writes with pixels of an open frame is written with the
+  parity bit of its four newest pixels inverted, and the arm bit clears. Each
+  later read of that word that is checked counts one error in the counter of
+  the slot where the injected line then is (slot 0 on the next line, up to slot
+  5). Writing ``CONTROL[8]`` while armed keeps it armed once.
+* Register writes during a frame: the frame uses the values sampled at its
+  start. Two frames in flight never share a sampled configuration.
+
+Memory BIST
+-----------
+
+Raising ``test_mbist_en`` while the core is idle starts March C- on all twelve
+macros in parallel, first with an all-zero background and then with a
+checkerboard (0x5555... on even addresses, 0xAAAA... on odd). The pixel engine
+is held while ``test_mbist_en`` is 1: ``s_axis_tready`` and ``m_axis_tvalid``
+are low. ``test_mbist_done`` rises when both passes are over (5,120 operations
+and a few cycles of pipeline) and stays high, together with
+``test_mbist_fail`` and the fail map in ``STATUS``, until ``test_mbist_en``
+falls. The fail map bit of macro ``3 * bank + column`` is set when any read of
+that macro returned a wrong word. The macro contents after BIST are the last
+background, and they are never counted as parity errors.

@@ -1,0 +1,428 @@
+Gyulor-PDM specification
+========================
+
+Gyulor-PDM is the polarization demosaic and Stokes engine of a machine-vision
+processor. It takes the four-angle mosaic of a polarization sensor (0, 45, 90
+and 135 degrees in 2 x 2 cells), two 12-bit pixels a cycle, estimates the three
+angles that each pixel lacks, and returns S0, S1, S2, the degree and the angle
+of linear polarization for every pixel, two pixels a cycle. It is one flat
+ASAP7 block of about 50,000 cells and twelve ``fakeram_256x128`` macros,
+clocked at 1.1 GHz, sized for a 12-megapixel sensor at 160 frames per second.
+
+Ports, registers and the behaviour at the pins are in the Gyulor-PDM
+interface document. This page covers the algorithm, the pipeline, the memory,
+the clocks and the floorplan. The reference model in ``model/`` follows it bit
+for bit.
+
+Data flow
+---------
+
+Every accepted input beat advances the engine by one column pair, and so does
+a flush beat at the end of a frame. Output back-pressure is the only thing
+that stops it.
+
+1. ``gpdm_axis_in`` registers each beat at the pins into a two-entry input
+   queue and checks ``tuser`` and ``tlast``.
+2. ``gpdm_line_buffer`` holds the six previous lines. For every four columns
+   it reads one 312-bit word (four pixels of each of six lines, 12 bits and an
+   odd-parity bit each) and writes it back shifted by one line, with the four
+   new pixels in the newest slot. It feeds the window one column pair of seven
+   rows a beat, with the border codes of the output pair that the beat
+   completes.
+3. ``gpdm_window`` holds ten columns by seven rows and substitutes border
+   samples, giving a 7 x 8 window (7 x 7 for each pixel of the pair).
+4. ``gpdm_guide`` computes the low-passed intensity guide and the residuals.
+   ``gpdm_gradient`` computes intra-angle gradients along ``EDGE_DIRECTIONS``
+   directions for each of the three missing angles and picks the flattest.
+5. ``gpdm_interpolator`` estimates each missing angle from the residuals along
+   the chosen direction and adds the guide back.
+6. ``gpdm_stokes`` forms S0, S1 and S2.
+7. ``gpdm_polarization`` squares and adds S1 and S2, takes the root
+   (``gpdm_sqrt``) and divides by S0 (``gpdm_divide``), and in parallel takes
+   the angle by CORDIC (``gpdm_atan``).
+8. ``gpdm_axis_out`` packs two results a beat into an eight-beat FIFO. The
+   stall is taken from the FIFO's registered fill level, so ``m_axis_tready``
+   never fans out into the pipeline.
+
+From the window on, the pipeline moves every cycle that it is not stalled, and
+a valid bit marks the stages that hold a pixel pair. The input queue, the line
+buffer sequencer and the window's column register move only on beats.
+
+Notation
+--------
+
+A window sample is ``I(dr, dc)``, the 12-bit pixel at row offset ``dr`` and
+column offset ``dc`` from the pixel being computed (the centre), after border
+substitution. Offsets run from -3 to 3 for each pixel. Division ``/`` of
+integers in formulas below is floor division and ``>>`` is an arithmetic shift
+(floor for negative values). ``clamp(x, a, b)`` limits ``x`` to ``[a, b]``.
+
+The missing angles of a pixel are named by where their samples lie:
+
+* H, the angle of the horizontal neighbours: ``dr`` even, ``dc`` odd;
+* V, the angle of the vertical neighbours: ``dr`` odd, ``dc`` even;
+* D, the angle of the diagonal neighbours: ``dr`` odd, ``dc`` odd.
+
+The centre's own angle C has ``dr`` and ``dc`` even. Which angle is H, V, D or
+C depends on the pixel's row and column parity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixel
+     - C
+     - H
+     - V
+     - D
+   * - even row, even column
+     - 90
+     - 45
+     - 135
+     - 0
+   * - even row, odd column
+     - 45
+     - 90
+     - 0
+     - 135
+   * - odd row, even column
+     - 135
+     - 0
+     - 90
+     - 45
+   * - odd row, odd column
+     - 0
+     - 135
+     - 45
+     - 90
+
+Borders
+-------
+
+Rows above 0 or below ``HEIGHT - 1`` and columns left of 0 or right of
+``WIDTH - 1`` are substituted inside the window. Let ``n`` be the number of
+valid rows (or columns) on one side of the centre, at most 3, and ``d`` (1 to
+3) the distance of a missing sample on that side (``d > n``). By
+``BORDER``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - substitute at distance ``d``
+   * - 0, 3 mirror
+     - the sample at distance ``2n - d`` on the same side (a negative value
+       means the other side), that is, reflected about the last valid row
+   * - 1 replicate
+     - the sample at distance ``n`` if ``d - n`` is even, else ``n - 1``:
+       the nearest valid sample of the same angle
+   * - 2 zero
+     - 0
+
+Both substitutions keep the mosaic's parity, so a substitute always has the
+angle of the sample that it replaces. Columns are substituted first, then rows,
+so a corner sample is both. For the pair, the column counts are taken once: the
+valid columns left of the even pixel and right of the odd pixel. Because
+``HEIGHT`` is at least 4 and ``WIDTH`` at least 16, every substitute lies
+inside the frame.
+
+Guide and residuals
+-------------------
+
+The guide at offset ``p`` is the 3 x 3 binomial sum
+
+``Gs(p) = sum over i, j in {-1, 0, 1} of w(i) * w(j) * I(p + (i, j))``, with
+``w(-1) = w(1) = 1`` and ``w(0) = 2``.
+
+It is 16 times a local mean in which every angle has the same weight (a quarter
+each), so it follows intensity and not polarization. ``Gs`` is 16 bits
+unsigned. The residual of a sample is ``R(q) = 16 * I(q) - Gs(q)``, 18 bits
+signed. Guide values are needed within two of the centre, so the window of
+three is enough.
+
+Gradients and direction
+-----------------------
+
+Directions are numbered ``k = 0 .. EDGE_DIRECTIONS - 1`` with these steps
+``u(k)`` (row, column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - u(k)
+     - (0, 1)
+     - (1, 0)
+     - (1, 1)
+     - (1, -1)
+     - (1, 2)
+     - (2, 1)
+     - (2, -1)
+     - (1, -2)
+
+The gradient of missing angle X along direction k is the sum of four absolute
+differences between samples of angle X that lie ``2 u(k)`` apart:
+
+``g(X, k) = sum over the four pairs (a, b) of |I(a) - I(b)|``, 14 bits.
+
+The pairs are found by a fixed rule. Take every pair ``(a, a + 2 u(k))`` with
+both ends inside the 7 x 7 window and ``a`` of angle X. Sort by the squared
+distance of the pair's midpoint from the centre, then by ``a``'s row, then by
+``a``'s column, all ascending. Take the first four, repeating from the start of
+the list where there are fewer than four. The resulting table, as
+``model/gpdm_model.py`` prints it (``python3 model/gpdm_model.py --pairs``),
+lists ``a`` and ``b`` as (row, column):
+
+.. code-block:: text
+
+   H 0: (0,-1)(0,1)    (-2,-1)(-2,1)  (0,-3)(0,-1)   (0,1)(0,3)
+   H 1: (-2,-1)(0,-1)  (-2,1)(0,1)    (0,-1)(2,-1)   (0,1)(2,1)
+   H 2: (-2,-1)(0,1)   (0,-1)(2,1)    (-2,-3)(0,-1)  (-2,1)(0,3)
+   H 3: (-2,1)(0,-1)   (0,1)(2,-1)    (-2,-1)(0,-3)  (-2,3)(0,1)
+   H 4: (-2,-3)(0,1)   (-2,-1)(0,3)   (0,-3)(2,1)    (0,-1)(2,3)
+   H 5: (-2,-1)(2,1)   (-2,-3)(2,-1)  (-2,1)(2,3)    (-2,-1)(2,1)
+   H 6: (-2,1)(2,-1)   (-2,-1)(2,-3)  (-2,3)(2,1)    (-2,1)(2,-1)
+   H 7: (-2,1)(0,-3)   (-2,3)(0,-1)   (0,1)(2,-3)    (0,3)(2,-1)
+   V 0: (-1,-2)(-1,0)  (-1,0)(-1,2)   (1,-2)(1,0)    (1,0)(1,2)
+   V 1: (-1,0)(1,0)    (-3,0)(-1,0)   (-1,-2)(1,-2)  (-1,2)(1,2)
+   V 2: (-1,-2)(1,0)   (-1,0)(1,2)    (-3,-2)(-1,0)  (-3,0)(-1,2)
+   V 3: (-1,0)(1,-2)   (-1,2)(1,0)    (-3,0)(-1,-2)  (-3,2)(-1,0)
+   V 4: (-1,-2)(1,2)   (-3,-2)(-1,2)  (1,-2)(3,2)    (-1,-2)(1,2)
+   V 5: (-3,-2)(1,0)   (-3,0)(1,2)    (-1,-2)(3,0)   (-1,0)(3,2)
+   V 6: (-3,0)(1,-2)   (-3,2)(1,0)    (-1,0)(3,-2)   (-1,2)(3,0)
+   V 7: (-1,2)(1,-2)   (-3,2)(-1,-2)  (1,2)(3,-2)    (-1,2)(1,-2)
+   D 0: (-1,-1)(-1,1)  (1,-1)(1,1)    (-1,-3)(-1,-1) (-1,1)(-1,3)
+   D 1: (-1,-1)(1,-1)  (-1,1)(1,1)    (-3,-1)(-1,-1) (-3,1)(-1,1)
+   D 2: (-1,-1)(1,1)   (-3,-1)(-1,1)  (-1,-3)(1,-1)  (-1,1)(1,3)
+   D 3: (-1,1)(1,-1)   (-3,1)(-1,-1)  (-1,-1)(1,-3)  (-1,3)(1,1)
+   D 4: (-1,-3)(1,1)   (-1,-1)(1,3)   (-3,-3)(-1,1)  (-3,-1)(-1,3)
+   D 5: (-3,-1)(1,1)   (-1,-1)(3,1)   (-3,-3)(1,-1)  (-3,1)(1,3)
+   D 6: (-3,1)(1,-1)   (-1,1)(3,-1)   (-3,-1)(1,-3)  (-3,3)(1,1)
+   D 7: (-1,1)(1,-3)   (-1,3)(1,-1)   (-3,1)(-1,-3)  (-3,3)(-1,-1)
+
+For each missing angle, the chosen direction is the ``k`` with the smallest
+``g(X, k)``, the lowest ``k`` on a tie. The pixel is flat for X when
+``max_k g(X, k) - min_k g(X, k) < FLAT_THRESHOLD`` (of the frame's sampled
+configuration).
+
+Interpolation
+-------------
+
+Each missing angle X and direction k has two sample offsets ``p1`` and ``p2``
+of angle X. The estimate uses the four samples ``p1, -p1, p2, -p2``:
+
+``E = clamp((4 * Gs(0) + R(p1) + R(-p1) + R(p2) + R(-p2) + 32) >> 6, 0, 4095)``
+
+The sum before the shift is 21 bits signed. A flat pixel uses the flat entry.
+The offsets are those of angle X that lie nearest a line through the centre
+along the direction, averaged where two are equally near:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - H: p1, p2
+     - V: p1, p2
+     - D: p1, p2
+   * - 0
+     - (0,1), (0,1)
+     - (1,2), (1,-2)
+     - (1,1), (1,-1)
+   * - 1
+     - (2,1), (2,-1)
+     - (1,0), (1,0)
+     - (1,1), (1,-1)
+   * - 2
+     - (0,1), (2,1)
+     - (1,0), (1,2)
+     - (1,1), (1,1)
+   * - 3
+     - (0,1), (2,-1)
+     - (1,0), (1,-2)
+     - (1,-1), (1,-1)
+   * - 4
+     - (0,1), (0,1)
+     - (1,2), (1,2)
+     - (1,1), (1,1)
+   * - 5
+     - (2,1), (2,1)
+     - (1,0), (1,0)
+     - (1,1), (1,1)
+   * - 6
+     - (2,-1), (2,-1)
+     - (1,0), (1,0)
+     - (1,-1), (1,-1)
+   * - 7
+     - (0,1), (0,1)
+     - (1,-2), (1,-2)
+     - (1,-1), (1,-1)
+   * - flat
+     - (0,1), (0,1)
+     - (1,0), (1,0)
+     - (1,1), (1,-1)
+
+The measured angle C is the centre sample ``I(0, 0)`` itself.
+
+Stokes
+------
+
+With the four intensities ``I0, I45, I90, I135`` placed by the angle table:
+
+* ``S0 = (I0 + I45 + I90 + I135) >> 1``, 0 to 8,190;
+* ``S1 = I0 - I90``, -4,095 to 4,095;
+* ``S2 = I45 - I135``, -4,095 to 4,095.
+
+The clamp of the estimates keeps S1 and S2 within 13 bits signed, so the root
+below fits 13 bits.
+
+Polarization results
+--------------------
+
+Degree. ``M = S1 * S1 + S2 * S2`` (25 bits). ``Q = floor(sqrt(M))`` (13 bits,
+at most 5,791). Then:
+
+* ``degree = 0`` where ``S0 = 0``;
+* ``degree = 1024`` where ``Q >= S0``;
+* otherwise ``degree = (Q * 1024) / S0``, below 1,024.
+
+The root is a 13-step restoring square root and the quotient a 10-step
+restoring division, one step a stage.
+
+Angle. The angle is ``atan2(S2, S1) / 2`` mapped to 0 to 180 degrees, which is
+``atan2(S2, S1)`` as an 11-bit binary angle (2,048 a full turn). It is computed
+by a vectoring CORDIC on integers:
+
+1. ``x = S1 * 16``, ``y = S2 * 16`` (18 bits signed), ``z = 0`` (16 bits, 65,536
+   a turn). If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 32768``.
+2. For ``i = 0 .. 13``: if ``y >= 0``: ``x, y, z = x + (y >> i), y - (x >> i),
+   z + A(i)``; else ``x, y, z = x - (y >> i), y + (x >> i), z - A(i)``. All
+   arithmetic wraps in the register widths (``x`` 19 bits unsigned range,
+   ``y`` 18 bits signed, ``z`` 16 bits), with ``A(i) = round(65536 *
+   atan(2^-i) / (2 pi))``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+   10, 5, 3, 1.
+3. ``angle = ((z + 16) >> 5) mod 2048``.
+
+The angle is 0 where ``S0 = 0``, where ``S1 = S2 = 0``, and where ``degree <
+DOLP_THRESHOLD``.
+
+The degree and angle pipelines have the same length, and S0, S1 and S2 are
+delayed to meet them at the output.
+
+Line buffer
+-----------
+
+Twelve ``fakeram_256x128`` macros form four banks of three macros side by side
+(384 bits, 312 used). A word holds four columns ``4w .. 4w + 3`` of six lines.
+Slot ``s`` (0 newest, 5 oldest) takes bits ``[52 s + 51 : 52 s]``, and within a
+slot pixel ``j`` (column ``4w + j``) takes 13 bits ``[13 j + 12 : 13 j]``, the
+12-bit value below its odd-parity bit. Bits 312 to 383 are written 0 and never
+read. Word ``w`` lies in bank ``w mod 4`` at macro address ``w / 4``; bits
+``[127:0]`` of the word are in macro column 0, ``[255:128]`` in column 1,
+``[383:256]`` in column 2. Macro ``3 * bank + column`` is numbered as in the
+BIST fail map.
+
+Word pointer. The sequencer keeps one word pointer that runs through words 0
+to ``WIDTH / 4 - 1`` and wraps, one word every two beats, whatever frame the
+beats belong to. Each frame's column 0 lies at the word where the pointer was
+at its start of frame (its origin), so a frame that starts in step with a flush
+stores its columns rotated. Every word is read and written exactly once per
+pass of the pointer, so slot ``s`` of a word always holds the line written
+``s + 1`` passes before.
+
+Access schedule. Each beat issues at most one macro access, in the cycle after
+the beat enters the sequencer. The first beat of a word (even beat) reads the
+next word. The second beat (odd beat) writes its own word back, shifted, with
+its four new pixels in slot 0. No macro is ever asked for two accesses in one
+cycle, whatever the width, the gaps or the stalls. An assertion in the
+sequencer checks it. Read data are registered through the 4:1 bank select one
+cycle after the read, and the window takes them from there, at the earliest
+two cycles after the read.
+
+After reset, after memory BIST and whenever the sampled width changes, the
+pointer returns to word 0 and word 0 is read before the first beat is taken.
+
+Parity. Each pixel is stored with odd parity. At the beat that takes a word's
+first column pair into the window, slot ``s`` is checked when the line that it
+holds is a line of the frame being output or of the frame being input at that
+beat. If any of the four pixels of a checked slot fails parity, parity counter
+``s`` counts one. Placeholder lines written by the flush, lines of abandoned
+frames, lines of older frames and whatever reset, power-up or BIST left are
+never checked.
+
+Frames and the flush
+--------------------
+
+Output row ``R`` of a frame needs input row ``R + 3``, and output pair ``J``
+(columns ``2J`` and ``2J + 1``) needs input columns up to ``2J + 4``. The beat
+that brings input pair ``j`` of row ``r`` completes output pair ``j - 2`` of row
+``r - 3`` for ``j >= 2``, and pair ``WIDTH / 2 - 2 + j`` of row ``r - 4`` for
+``j`` of 0 and 1.
+
+After the frame's last beat, the engine runs flush beats on its own, one a
+cycle, for three more lines and two beats. Flush beats read as usual and write
+placeholder pixels (value 0, valid parity). A start of frame can arrive in any
+cycle of the flush. If its sampled width equals the flushing frame's, it joins
+at the next word boundary (at most one beat later, which the input queue
+absorbs), and from then on each of its beats is also a flush beat: it reads the
+old frame's lines for the flush output and writes the new frame's pixels. The
+flush then advances only on the new frame's beats. If the new frame pauses
+longer than ``FLUSH_TIMEOUT`` cycles in this state, it is abandoned and the
+flush goes on alone. A start of frame whose width differs waits in the input
+queue until the flush ends.
+
+The border codes of each output pair come from its own frame's row and column
+counts, and its configuration from its own frame's sampled set. The sampled
+configurations sit in four banks indexed by a two-bit frame tag that travels
+with every pixel pair, so a frame's last rows use its own border mode and
+thresholds even while the next frame is being input.
+
+Latency
+-------
+
+Cycles from the first pixel of a frame at the input pins to its result at the
+output pins, with no back-pressure and input every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - three lines and two beats of look-ahead
+     - 3 x WIDTH / 2 + 2
+   * - input register, input queue, sequencer
+     - 3
+   * - window column register, border substitution
+     - 2
+   * - guide rows and columns, residuals
+     - 3
+   * - gradients, direction select
+     - (within the guide and residual stages)
+   * - interpolation sum, clamp
+     - 2
+   * - Stokes
+     - 1
+   * - square and add
+     - 2
+   * - root (13), divide (10), result select
+     - 24
+   * - output FIFO register
+     - 1
+   * - total beyond the line times
+     - about 40, against the limit of 64
+
+The exact figure is measured by the testbench on every run.
+
+Size
+----
+
+``EDGE_DIRECTIONS`` (2 to 8) sets the number of gradients and estimates per
+missing angle. It moves the cell count and never the throughput. It is set in
+``rtl/gyulor_pdm.sv`` from the first synthesis, to bring the cell count nearest
+50,000.
