@@ -4,7 +4,7 @@ Gyulor-PDM interface
 Gyulor-PDM has two clocks, two resets, a pixel input stream, a result output
 stream, an AXI4-Lite register port and test pins. Everything here is what a
 user of the block sees at its pins. The algorithm behind the results is in the
-specification (Gyulor-PDM specification, sections "Demosaic" and "Polarization
+specification (Gyulor-PDM specification, sections "Borders" to "Polarization
 results").
 
 Ports
@@ -262,7 +262,9 @@ degrees.
 
 The configuration (``WIDTH``, ``HEIGHT``, ``BORDER``, ``FLAT_THRESHOLD``,
 ``DOLP_THRESHOLD``) is sampled from the registers when the start-of-frame beat
-is accepted. A register write during a frame affects the next frame only. The
+is accepted. A register write during a frame affects the next frame only.
+``FLUSH_TIMEOUT`` is the exception: it is read live, in every cycle that a
+paused frame holds a flush. The
 results of each frame are computed with that frame's own sampled
 configuration, also where its last rows are output while the next frame is
 already being input.
@@ -280,7 +282,7 @@ is checked but never used for alignment.
      - outcome
      - flag in ``ERRORS``
    * - beat without ``tuser`` while no frame is open
-     - beat accepted and dropped
+     - beat accepted and dropped (its ``tlast`` is not checked)
      - ``NO_SOF``
    * - ``tuser`` on a beat that is not the first of a frame
      - ``tuser`` ignored, the beat is a pixel beat of the open frame

@@ -113,7 +113,8 @@ valid rows (or columns) on one side of the centre, at most 3, and ``d`` (1 to
      - the sample at distance ``2n - d`` on the same side (a negative value
        means the other side), that is, reflected about the last valid row
    * - 1 replicate
-     - the sample at distance ``n`` if ``d - n`` is even, else ``n - 1``:
+     - the sample at distance ``n`` if ``d - n`` is even, else ``n - 1``
+       (where ``n`` is 0, distance -1 means one sample on the other side):
        the nearest valid sample of the same angle
    * - 2 zero
      - 0
@@ -221,8 +222,10 @@ of angle X. The estimate uses the four samples ``p1, -p1, p2, -p2``:
 ``E = clamp((4 * Gs(0) + R(p1) + R(-p1) + R(p2) + R(-p2) + 32) >> 6, 0, 4095)``
 
 The sum before the shift is 21 bits signed. A flat pixel uses the flat entry.
-The offsets are those of angle X that lie nearest a line through the centre
-along the direction, averaged where two are equally near:
+The table below is binding. Its entries were chosen among the offsets of
+angle X within two of the centre as those lying nearest a line through the
+centre along the direction, preferring the nearest samples and averaging two
+pairs where no single pair stands out:
 
 .. list-table::
    :header-rows: 1
@@ -303,14 +306,18 @@ by a vectoring CORDIC on integers:
    a turn). If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 32768``.
 2. For ``i = 0 .. 13``: if ``y >= 0``: ``x, y, z = x + (y >> i), y - (x >> i),
    z + A(i)``; else ``x, y, z = x - (y >> i), y + (x >> i), z - A(i)``. All
-   arithmetic wraps in the register widths (``x`` 19 bits unsigned range,
-   ``y`` 18 bits signed, ``z`` 16 bits), with ``A(i) = round(65536 *
-   atan(2^-i) / (2 pi))``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
-   10, 5, 3, 1.
+   updates are simultaneous, from the old values. ``x`` (at most 152,587) and
+   ``y`` never overflow 19 and 18 bits signed; ``z`` is 16 bits and wraps.
+   The step angles are ``A(i) = round(65536 * atan(2^-i) / (2 pi))``: 8192,
+   4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
 3. ``angle = ((z + 16) >> 5) mod 2048``.
 
 The angle is 0 where ``S0 = 0``, where ``S1 = S2 = 0``, and where ``degree <
-DOLP_THRESHOLD``.
+DOLP_THRESHOLD``. The CORDIC loses accuracy on short vectors, since ``x >> i``
+becomes 0 in the late steps: the angle is within 1.5 codes of the exact value
+where ``S1 * S1 + S2 * S2`` is at least 4,096, within 3 codes from 256, and
+within 25 codes below that (``S1 = 1, S2 = 0`` gives 25). Such pixels carry a
+degree near 0, and ``DOLP_THRESHOLD`` is the means to suppress their angle.
 
 The degree and angle pipelines have the same length, and S0, S1 and S2 are
 delayed to meet them at the output.

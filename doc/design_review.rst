@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed from the statement of work and the plan alone, by
+readings that worked concrete cases through it by arithmetic. A second set of
+cases came later from a reading of the plan against the statement of work.
+Each finding below has the fix that the plan took, or the reason for none, and
+the test or run that covers it. Test runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - With banks taken from the top address bits, the write-back of word c
+       and the read of word c + 1 fall on the same single-port macros for
+       almost every word pair of a 4,096-pixel line.
+     - serious
+     - Banks interleaved on the low two word-address bits, and at most one
+       macro access per beat (reads on even beats, writes on odd beats), so no
+       macro can see two accesses in a cycle.
+     - RTL assertion in ``gpdm_line_buffer``, exercised by ``test=workload``,
+       ``test=frames`` and ``test=backpressure`` (full-width frames, random
+       back-pressure and input gaps)
+   * - D2
+     - The kit's macro model ORs write data into the stored word, so March C-
+       fails its first r0 and data written 0 over 1 read back 1.
+     - serious
+     - The project's own overwrite model (``sim/fakeram_256x128.v``) is the
+       macro's model in every simulation and in the sign-off configuration.
+     - ``tests/sram_wrapper_tb.sv`` (0 over 1 and over an unknown word, four
+       states); ``test=mbist``
+   * - D3
+     - A start of frame one cycle after the last line waits for the whole
+       three-line flush, stalling the input without back-pressure.
+     - serious
+     - A start of frame is accepted in any cycle of the flush and runs in step
+       with it; only a width change waits.
+     - ``test=frames`` (gaps of 0, 1, 2, 300 cycles and one line, tready
+       checked; a width change)
+   * - D4
+     - I0 = 4,095 with the other angles 0 gives a degree of 2.0; a black frame
+       gives 0/0.
+     - serious
+     - Estimates clamped to 0..4,095, degree saturated at 1,024, degree and
+       angle 0 where S0 is 0.
+     - ``test=borders`` (cases ``bright_*``, ``black``, ``white``) against the
+       reference model
+   * - D5
+     - Parity is checked in slots that hold no line of the current frame:
+       false errors after BIST, power-up or a width increase.
+     - serious
+     - Parity checked only in slots that hold a line of the frame being output
+       or input.
+     - ``test=mbist`` and ``test=random`` (zero counts after BIST and from a
+       random start); ``test=parity`` (exact count with injection)
+   * - D6
+     - A port completes a handshake on the edge after its reset is asserted.
+     - serious
+     - Every ready and valid output is gated by its domain's synchronized
+       reset; an AXI4-Lite transaction outstanding at reset is abandoned.
+     - ``test=resets``
+   * - D7
+     - With the clock pins on the south edge, the farthest sinks are 460 um
+       away and the 350 ps insertion limit is missed at the slow corner.
+     - serious
+     - ``core_clk`` and ``core_rst_n`` enter at the inner corner of the L.
+     - floorplan check script (pin sides); insertion and skew are measured on
+       the routed layout
+   * - D8
+     - The locked ``cells = 100000`` lets a netlist of 150,000 cells pass.
+     - serious
+     - None. The planned size stays 50,000 and sets ``EDGE_DIRECTIONS``; the
+       locked figure is a ceiling.
+     - cell count of each synthesis in the run table
+   * - D9
+     - The line buffer strip ran into the notch and the lower regions added up
+       to more than the leg.
+     - minor
+     - The strip runs from the top of the macro array to half height.
+     - floorplan check script
+   * - D10
+     - The first cell-area estimate left 0.06 um2 a non-flop cell.
+     - minor
+     - Area estimated from the flop count; the first synthesis replaces it.
+     - first synthesis in the run table
+   * - D11
+     - A 14-bit S1 or S2 would need a 14-bit root.
+     - minor
+     - The clamp of D4 keeps S1 and S2 within 13 bits signed.
+     - same cases as D4
+   * - R1
+     - Width 4,084 (1,021 words): the last word of a line and word 0 of the
+       next line lie in bank 0, and a write-back two cycles after a read meets
+       the next line's first read.
+     - serious for the plan
+     - Already handled: the access schedule issues one access per beat, so
+       the line wrap cannot put two accesses in one cycle at any width.
+     - ``test=frames`` and ``test=backpressure`` with widths of every
+       ``WIDTH / 4 mod 4``, lines back to back; RTL assertion
+   * - R2
+     - A new frame sampled during the flush applies its border mode and
+       thresholds to the last rows of the previous frame.
+     - serious for the plan
+     - Configuration banks indexed by a frame tag that travels with every
+       pixel pair.
+     - ``test=frames`` (cases ``seq_a0`` and ``seq_a1``, gap 0, different
+       configuration)
+   * - R3
+     - The next frame stops during the flush, and the previous frame's last
+       three lines never leave.
+     - serious for the plan
+     - A paused next frame holds the flush for at most ``FLUSH_TIMEOUT``
+       cycles; then it is abandoned (flag ``ABORTED``) and the flush finishes
+       alone. Short pauses such as line blanking keep both frames intact.
+     - ``test=malformed`` (flush abort case)
+   * - R4
+     - An asynchronous reset assertion changes ready and valid inside the
+       neighbours' setup window.
+     - serious for the plan
+     - Both edges of each reset are synchronized; ready and valid fall two
+       edges after the pin, and the minimum reset lengths include those
+       cycles.
+     - ``test=resets``; reset crossings in sign-off
+   * - R5
+     - Core-to-lite hold is closed against zero skew between two clock pins
+       that have separate branches and a divider outside the block.
+     - serious for the plan
+     - 20 ps of pin-to-pin skew added to setup and hold uncertainty on paths
+       between ``core_clk`` and ``lite_clk``, and stated in the integration
+       notes as a requirement on the chip's clock tree.
+     - sign-off timing in every mode
