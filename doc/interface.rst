@@ -460,8 +460,10 @@ Memory BIST
 Raising ``test_mbist_en`` while the core is idle starts March C- on all twelve
 macros in parallel, first with an all-zero background and then with a
 checkerboard (0x5555... on even addresses, 0xAAAA... on odd). The pixel engine
-is held while ``test_mbist_en`` is 1: ``s_axis_tready`` and ``m_axis_tvalid``
-are low. ``test_mbist_done`` rises when both passes are over (5,120 operations
+is held while ``test_mbist_en`` is 1: ``s_axis_tready`` is low from the third
+``core_clk`` edge after ``test_mbist_en`` rises, and no beat is taken until
+after it falls. ``m_axis_tvalid`` stays low, since the engine must be idle, with
+its output drained, when BIST starts. BIST does not check that it is. ``test_mbist_done`` rises when both passes are over (5,120 operations
 and a few cycles of pipeline) and stays high, together with
 ``test_mbist_fail`` and the fail map in ``STATUS``, until ``test_mbist_en``
 falls. The fail map bit of macro ``3 * bank + column`` is set when any read of

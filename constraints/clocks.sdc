@@ -1,0 +1,22 @@
+# Core clock
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Register port clock
+# lite_clk is core_clk divided by two outside the block. Its rising edges meet
+# every other rising edge of core_clk at the pins, so both clocks start at 0 and
+# the paths between them are timed as ordinary single-cycle paths.
+create_clock -name lite_clk -period 1818 [get_ports lite_clk]
+set_clock_uncertainty -setup 27 [get_clocks lite_clk]
+set_clock_uncertainty -hold 8 [get_clocks lite_clk]
+
+# Transfers between core_clk and lite_clk
+# The two clocks come from separate branches of the chip's tree and enter the
+# block on different edges. The integration notes require their pins to stay
+# within 20 ps of each other, and we add those 20 ps to both uncertainties on
+# these transfers only (setup 27 + 20, hold 8 + 20).
+set_clock_uncertainty -setup 47 -from [get_clocks core_clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -setup 47 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks core_clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks lite_clk] -to [get_clocks core_clk]

@@ -1,0 +1,33 @@
+# Functional constraints for placement, clock tree and routing
+set constraints [file dirname [info script]]
+source [file join $constraints common.sdc]
+source [file join $constraints clocks.sdc]
+
+# test_mode and test_scan_en have no case analysis here, unlike in the sign-off
+# modes, so that repair also sees the scan shift paths and fixes their hold.
+
+# Memory BIST is idle and the pixel engine runs.
+set_case_analysis 0 [get_ports test_mbist_en]
+
+# The layout reads this file again once the clock tree is built, with
+# ::clock_tree_built at 1, so that the port budgets follow the built tree.
+source [file join $constraints ports.sdc]
+
+# Resets
+# The reset pins are ordinary inputs with no external delay here. Their hold is
+# then repaired on the paths that they take in scan shift, into the
+# synchronizers and through the test bypass.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$lite_outside 0 [get_ports lite_rst_n]
+
+# test_mode is static. The tester sets it before a test and holds it, and it is
+# 0 in functional use, so no path that starts at the pin is timed. The reset
+# bypass paths that it selects stay timed.
+set_false_path -from [get_ports test_mode]
+
+# Scan enable
+# The pin switches only in scan shift, at 10 ns, and is held at 0 in the
+# functional modes. Its setup paths get the shift budget (10 ns less the
+# tester's 40%) rather than one core period, so that repair spends no buffers
+# on them. Their hold stays timed.
+set_max_delay 6000 -from [get_ports test_scan_en]
