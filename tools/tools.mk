@@ -1,0 +1,25 @@
+# Tool commands and options, included by the Makefile
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* SDF* DHL* DLL*
+SYNTH_ARGS =
+SYNTH_FIGURES =
+SYNTHESIZE = SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_OUT=$(RESULTS) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Layout: the flow/ scripts run in the router's Tcl shell
+LAYOUT = laypnr -exit
+
+# Equivalence of the last netlist with the RTL, scan outputs off and scan enable held at 0
+EQUIVALENCE_INPUTS = tools/eqcheck_run.py tools/eqcheck_job.yaml.in
+EQUIVALENCE = python3 tools/eqcheck_run.py --top $(TOP) --template tools/eqcheck_job.yaml.in \
+  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock core_clk --clock lite_clk \
+  --constant test_scan_en=0 --remove-port test_scan_out --threads $(THREADS) --wall 3600
+
+# Pictures come from the open tools
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
