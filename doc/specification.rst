@@ -21,8 +21,9 @@ Every accepted input beat advances the engine by one column pair, and so does
 a flush beat at the end of a frame. Output back-pressure is the only thing
 that stops it.
 
-1. ``gpdm_axis_in`` registers each beat at the pins into a two-entry input
-   queue and checks ``tuser`` and ``tlast``.
+1. ``gpdm_axis_in`` registers each beat at the pins into a three-entry input
+   queue, samples the configuration with each start of frame and checks
+   ``tuser`` and ``tlast``.
 2. ``gpdm_line_buffer`` holds the six previous lines. For every four columns
    it reads one 312-bit word (four pixels of each of six lines, 12 bits and an
    odd-parity bit each) and writes it back shifted by one line, with the four
@@ -352,8 +353,11 @@ sequencer checks it. Read data are registered through the 4:1 bank select one
 cycle after the read, and the window takes them from there, at the earliest
 two cycles after the read.
 
-After reset, after memory BIST and whenever the sampled width changes, the
-pointer returns to word 0 and word 0 is read before the first beat is taken.
+After reset, after memory BIST and whenever a frame of another width starts,
+the pointer returns to word 0 with no extra read. The word registers then hold
+stale data for the frame's first word, which no output uses, since a frame
+that starts from idle takes no line above its own row 0 and checks no parity
+there. A width change costs one cycle, which the input queue absorbs.
 
 Parity. Each pixel is stored with odd parity. At the beat that takes a word's
 first column pair into the window, slot ``s`` is checked when the line that it

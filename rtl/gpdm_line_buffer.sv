@@ -161,8 +161,6 @@ module gpdm_line_buffer (
   endfunction
 
   // Sequencer state
-  logic        read_pending_q;
-  logic        read_wait_q;
   logic        phase_q;
   logic [9:0]  word_q;
   logic [9:0]  next_word_q;
@@ -216,7 +214,6 @@ module gpdm_line_buffer (
   logic abandon;
   logic read_issue;
   logic write_issue;
-  logic reread_issue;
   logic [9:0] access_word;
 
   // Data path
@@ -260,24 +257,10 @@ module gpdm_line_buffer (
   logic [5:0] clear_seen_q;
 
   // Sequencer readiness
-  // After reset, after memory BIST and on a width change, word 0 is read
-  // before the first beat, so the pointer's word is always registered or on
-  // its way when a beat takes it.
-  assign ready = !read_pending_q && !read_wait_q && !mbist_active;
-  assign reread_issue = read_pending_q && !mbist_active;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pending_q <= 1'b1;
-      read_wait_q <= 1'b0;
-    end else if (mbist_active || resize_case) begin
-      read_pending_q <= 1'b1;
-      read_wait_q <= 1'b0;
-    end else begin
-      read_pending_q <= 1'b0;
-      read_wait_q <= read_pending_q;
-    end
-  end
+  // After reset, after memory BIST and on a width change the pointer returns
+  // to word 0 with no read: the first word of a frame that starts from idle
+  // holds no line of that frame, so its stale contents are never used.
+  assign ready = !mbist_active;
 
   // Frame counters in use
   assign input_position_next = step_position(input_position_q, input_rows_less1_q, pairs_less2_q);
@@ -364,7 +347,8 @@ module gpdm_line_buffer (
     end
   end
 
-  // No beat follows a width change for three cycles, so these follow a cycle late.
+  // The first beat after a width change takes a cycle, and no end of line or
+  // word wrap is tested before the second beat, so these may follow a cycle late.
   always_ff @(posedge clk) begin
     words_less2_q <= words_q[9:0] - 10'd2;
     pairs_less2_q <= {words_q[9:0], 1'b0} - 11'd2;
@@ -459,14 +443,14 @@ module gpdm_line_buffer (
     if (rst) begin
       hold <= 1'b0;
     end else begin
-      hold <= mbist_active || (head_starts && !width_same);
+      hold <= mbist_active || (head_starts && !width_same && flush_q);
     end
   end
 
   // Macro request
-  assign read_issue = (beat_now && !phase_q) || reread_issue;
+  assign read_issue = beat_now && !phase_q;
   assign write_issue = beat_now && phase_q;
-  assign access_word = reread_issue ? 10'd0 : phase_q ? word_q : next_word_q;
+  assign access_word = phase_q ? word_q : next_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
