@@ -5,7 +5,7 @@
 // stalled, and always while the core is in reset so that the reset reaches the
 // gated registers. The register file runs on lite_clk and the rest on core_clk.
 module gyulor_pdm #(
-  parameter int EDGE_DIRECTIONS = 4
+  parameter int EDGE_DIRECTIONS = 5
 ) (
   // Clocks and resets
   input  logic         core_clk,
