@@ -297,11 +297,12 @@ is checked but never used for alignment.
        outside 4 to 4,096, at start of frame
      - clamped into range, width rounded down to a multiple of 4
      - ``CLAMPED``
-   * - next frame pauses longer than ``FLUSH_TIMEOUT`` cycles while it runs in
-       step with the previous frame's flush
+   * - next frame has no beat to give for more than ``FLUSH_TIMEOUT``
+       consecutive cycles while it runs in step with the previous frame's
+       flush (cycles stalled by output back-pressure do not count)
      - the flush goes on alone and finishes the previous frame, the paused
-       frame is abandoned (its later beats are dropped up to the next start of
-       frame, and it gives no results)
+       frame is abandoned (its later beats are dropped without ``NO_SOF`` up
+       to the next beat with ``tuser``, and it gives no results)
      - ``ABORTED``
 
 A frame ends after its last counted beat, whatever ``tlast`` says. A frame is
@@ -355,6 +356,7 @@ Register map
 ------------
 
 The register port is AXI4-Lite with 32-bit data and an 8-bit byte address.
+Bits outside a register's fields read 0.
 Write address and write data are accepted independently, in either order, one
 of each outstanding. The write response follows the cycle after both are
 held. A read is accepted when no read response is pending, and its data follow
@@ -416,7 +418,8 @@ other access answers ``OKAY`` (0).
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` frame open; ``[1]`` flush running; ``[2]`` next frame in step
+     - ``[0]`` input frame open (0 while a flush runs alone); ``[1]`` flush
+       running; ``[2]`` next frame in step
        with the flush; ``[3]`` memory BIST done; ``[4]`` memory BIST fail;
        ``[27:16]`` memory BIST fail map, one bit a macro
    * - 0x24
