@@ -160,7 +160,8 @@ register ports follow AXI4-Stream and AXI4-Lite.
      - in
      - 1
      - scan
-     - scan shift enable
+     - scan shift enable; while it is 1 the macros are disabled and every
+       clock gate is open
    * - ``test_scan_in``
      - in
      - 16

@@ -128,6 +128,16 @@ def degree_sweep_frame(rng, width, height):
     return frame
 
 
+def diagonal_stripe_frame(rng, width, height, amplitude, noise):
+    """Diagonal stripes of period four, so that three gradients differ only by noise.
+
+    Their spread then lies near 2,048, and the case sets FLAT_THRESHOLD there, so
+    that the largest gradient decides the flat test for many pixels.
+    """
+    return [[model.clamp(1500 + (amplitude if (r - c) % 4 >= 2 else 0) + rng.randint(-noise, noise), 0, model.PIXEL_MAX)
+             for c in range(width)] for r in range(height)]
+
+
 def single_pixel_frame(width, height, polarizer):
     position = {90: (4, 8), 45: (4, 9), 135: (3, 8), 0: (3, 9)}[polarizer]
     frame = [[0] * width for _ in range(height)]
@@ -172,6 +182,10 @@ def build_cases():
         frame = textured_frame(rng, width, height, regions=40, noise=120)
         cases[name] = clean_case(frame, registers(width, height))
 
+    # Tall and narrow, so that the row counters run through all 13 bits
+    rng = rng_for("w16_h4096")
+    cases["w16_h4096"] = clean_case(textured_frame(rng, 16, 4096, regions=40, noise=120), registers(16, 4096))
+
     frame = border_frame(rng_for("border"), 32, 8)
     for border in range(4):
         cases[f"border{border}"] = clean_case(frame, registers(32, 8, border=border))
@@ -187,6 +201,8 @@ def build_cases():
     frame = textured_frame(rng_for("flat"), 32, 8, noise=40)
     cases["flat_lo"] = clean_case(frame, registers(32, 8, flat_threshold=0))
     cases["flat_hi"] = clean_case(frame, registers(32, 8, flat_threshold=16383))
+    frame = diagonal_stripe_frame(rng_for("flat_mid"), 64, 32, amplitude=518, noise=24)
+    cases["flat_mid"] = clean_case(frame, registers(64, 32, flat_threshold=2050))
 
     rng = rng_for("seq")
     cases["seq_a0"] = clean_case(textured_frame(rng, 32, 6, noise=30),

@@ -130,7 +130,7 @@
   endtask
 
   task automatic test_frames();
-    localparam int Count = 24;
+    localparam int Count = 25;
     string names [Count] = '{
       "w16_h4", "w16_h4", "w16_h4", "w16_h4",
       "w20_h5", "w20_h5", "w20_h5",
@@ -140,7 +140,8 @@
       "wchg_a0", "wchg_a1",
       "w4096_h4", "w4096_h4", "w4096_h4",
       "w4084_h4", "w4084_h4",
-      "w4092_h5", "w4092_h5"};
+      "w4092_h5", "w4092_h5",
+      "w16_h4096"};
     // Idle cycles before each frame; a width/2 gap is one line time
     int gaps [Count] = '{
       0, 0, 1, 2,
@@ -151,7 +152,8 @@
       0, 0,
       0, 300, 2048,
       1, 0,
-      2, 1};
+      2, 1,
+      0};
     int ids [Count];
     int joined;
     longint beats;
@@ -210,11 +212,11 @@
 
   // Borders, bright pixels, black and white frames, thresholds (D4, D11)
   task automatic test_borders();
-    localparam int Count = 13;
+    localparam int Count = 14;
     string names [Count] = '{
       "border0", "border1", "border2", "border3",
       "bright_a0", "bright_a45", "bright_a90", "bright_a135",
-      "black", "white", "dolp_thr", "flat_lo", "flat_hi"};
+      "black", "white", "dolp_thr", "flat_lo", "flat_hi", "flat_mid"};
     int id;
     start_run(100000);
     for (int k = 0; k < Count; k++) begin
@@ -240,6 +242,7 @@
   task automatic test_malformed();
     localparam int Count = 5;
     string names [Count] = '{"mal_tlast", "mal_sof_mid", "mal_no_sof", "mal_clamp", "mal_clamp_h"};
+    int timeouts [2] = '{16, 6};
     int id;
     int clean;
     logic [5:0] flags;
@@ -284,6 +287,26 @@
     wait_jobs(20000, "flush timeout 0");
     wait_cycles(20);
     reg_check(RegErrors, 32'h0, "ERRORS after frames that paused in step");
+
+    // Both sides of the timeout. The join may leave one beat in the input queue,
+    // which shortens the pause behind it by a cycle, so a pause of FLUSH_TIMEOUT
+    // cycles at the pins must keep the frame and one of two more must abandon it.
+    foreach (timeouts[t]) begin
+      post_job(clean, 0, 1'b1, 0, -1, 1'b0, 1'b0, -1, 0, timeouts[t]);
+      post_job(clean, 0, 1'b1, 0, -1, 1'b0, 1'b0, 5, timeouts[t], timeouts[t]);
+      wait_jobs(20000, "pause of exactly FLUSH_TIMEOUT");
+      wait_cycles(20);
+      reg_check(RegErrors, 32'h0, $sformatf("ERRORS after a pause of exactly FLUSH_TIMEOUT %0d", timeouts[t]));
+
+      post_job(clean, 0, 1'b1, 0, -1, 1'b0, 1'b0, -1, 0, timeouts[t]);
+      post_job(clean, 0, 1'b0, 0, -1, 1'b0, 1'b0, 5, timeouts[t] + 2, timeouts[t]);
+      post_job(clean, 0, 1'b1, 0, -1, 1'b0, 1'b0, -1, 0, timeouts[t]);
+      wait_jobs(20000, "pause of two cycles over FLUSH_TIMEOUT");
+      wait_cycles(20);
+      reg_check(RegErrors, 32'h1 << ErrAborted,
+                $sformatf("ERRORS after a pause of two cycles over FLUSH_TIMEOUT %0d", timeouts[t]));
+      reg_write(RegErrors, 32'h3F);
+    end
     finish_run();
   endtask
 
@@ -531,6 +554,23 @@
     reg_write(RegErrors, 32'h3F);
   endtask
 
+  // Each byte strobe alone on every configuration register, over all ones and over zeros
+  task automatic strobe_sweep();
+    logic [31:0] lane;
+    for (int i = 0; i < 6; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        lane = 32'hFF << (8 * b);
+        reg_write(config_address[i], 32'hFFFFFFFF);
+        reg_write(config_address[i], 32'h0, 4'(1 << b));
+        reg_check(config_address[i], config_mask[i] & ~lane, $sformatf("zeros written to byte %0d alone", b));
+        reg_write(config_address[i], 32'h0);
+        reg_write(config_address[i], 32'hFFFFFFFF, 4'(1 << b));
+        reg_check(config_address[i], config_mask[i] & lane, $sformatf("ones written to byte %0d alone", b));
+      end
+      reg_write(config_address[i], config_reset[i]);
+    end
+  endtask
+
   task automatic test_regs();
     int id;
     logic [31:0] data;
@@ -568,6 +608,7 @@
     end
 
     // Byte strobes
+    strobe_sweep();
     reg_write(RegFlushTimeout, 32'h0);
     reg_write(RegFlushTimeout, 32'hFFFFFFFF, 4'b0001);
     reg_check(RegFlushTimeout, 32'h00FF, "FLUSH_TIMEOUT after a byte 0 write");
@@ -684,6 +725,41 @@
     reg_check(RegStatus, 32'h0, "STATUS after memory BIST", 32'h0FFF_0018);
   endtask
 
+  // A run stopped part way reports nothing, and the next one is a full run
+  task automatic check_mbist_quiet(input string what);
+    if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)
+      report_error($sformatf("test_mbist_done or test_mbist_fail high %s", what));
+  endtask
+
+  task automatic stop_mbist(input int run_cycles);
+    @(negedge core_clk);
+    test_mbist_en = 1'b1;
+    for (int i = 0; i < run_cycles; i++) begin
+      @(posedge core_clk);
+      check_mbist_quiet("before the run could end");
+    end
+    @(negedge core_clk);
+    test_mbist_en = 1'b0;
+    wait_cycles(3);
+    check_mbist_quiet("after a run stopped part way");
+    reg_check(RegStatus, 32'h0, "STATUS after a memory BIST stopped part way", 32'h0FFF_0018);
+  endtask
+
+  // Core reset in the middle of a run, with test_mbist_en falling inside the reset
+  task automatic reset_during_mbist(input int run_cycles);
+    @(negedge core_clk);
+    test_mbist_en = 1'b1;
+    wait_cycles(run_cycles);
+    reset_pins_low(1'b1, 1'b0, -1);
+    @(negedge core_clk);
+    test_mbist_en = 1'b0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    check_mbist_quiet("after a core reset stopped the run");
+    reg_check(RegStatus, 32'h0, "STATUS after a core reset stopped memory BIST", 32'h0FFF_001F);
+  endtask
+
   task automatic test_mbist();
     int small_case;
     int medium_case;
@@ -709,6 +785,18 @@
     post_job(medium_case, 0, 1'b1, 0, -1, 1'b1);
     wait_jobs(5000, "frames after the second BIST");
     check_parity_zero("after the second memory BIST");
+
+    // Runs stopped part way, one of them by a core reset
+    wait_cycles(50);
+    stop_mbist(600);
+    run_mbist(small_case, 1'b0);
+    stop_mbist(150);
+    run_mbist(small_case, 1'b0);
+    reset_during_mbist(2000);
+    run_mbist(small_case, 1'b0);
+    post_job(medium_case, 0, 1'b1, 0, -1, 1'b1);
+    wait_jobs(5000, "frame after the stopped BIST runs");
+    check_parity_zero("after the stopped memory BIST runs");
     finish_run();
   endtask
 
@@ -913,6 +1001,47 @@
     end
   endtask
 
+  // Core reset at its minimum length while the output FIFO is full and
+  // m_axis_tready stays low: no beat may be offered after it, and the next
+  // frame, started in the first cycle out of reset, must come out whole
+  task automatic reset_with_output_full(input int id);
+    int a;
+    int c;
+    int held;
+    longint released;
+    configure_now(id);
+    send_stray_beat(id);
+    ready_mode = ReadyOff;
+    a = jobs_posted;
+    post_configured(id);
+    held = 0;
+    while (held < 16) begin
+      tick();
+      held = (m_axis_tvalid === 1'b1 && s_axis_tready === 1'b0 && s_axis_tvalid === 1'b1) ? held + 1 : 0;
+      if (job_sent[a] == job_count[a])
+        fail_now("the frame ended before the output FIFO filled");
+    end
+    reset_pins_low(1'b1, 1'b0, -1);
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released = cycle;
+    abandon_jobs();
+    c = jobs_posted;
+    post_configured(id);
+    for (int i = 0; i < 60; i++) begin
+      tick();
+      if (m_axis_tvalid !== 1'b0)
+        report_error("m_axis_tvalid high after a core reset that emptied a full output FIFO");
+    end
+    ready_mode = ReadyOn;
+    wait_jobs(3000, "frame after a core reset with the output FIFO full");
+    if (job_sof_cycle[c] != released + 2)
+      report_error($sformatf("first beat after the core reset taken %0d cycles after the reset ended, not in the first",
+                             job_sof_cycle[c] - released - 1));
+    reg_check(RegErrors, 32'h0, "ERRORS after a core reset with the output FIFO full");
+    check_parity_zero("after a core reset with the output FIFO full");
+  endtask
+
   task automatic test_resets();
     int small_case;
     int framed;
@@ -923,6 +1052,7 @@
     core_reset_sweep(small_case);
     lite_reset_sweep(framed, small_case);
     both_resets(framed, small_case);
+    reset_with_output_full(framed);
     $display("INFO %0d frames in flight lost to core resets, %0d register transfers abandoned by lite resets",
              frames_lost_in_reset, abandoned_transfers);
     ready_mode = ReadyOn;
