@@ -437,3 +437,117 @@ Size
 missing angle. It moves the cell count and never the throughput. It is set in
 ``rtl/gyulor_pdm.sv`` from the first synthesis, to bring the cell count nearest
 50,000.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``core_clk``
+     - port ``core_clk``
+     - 909 ps
+     - func, mbist
+   * - ``lite_clk``
+     - port ``lite_clk``, the core clock divided by two outside
+     - 1,818 ps
+     - func, mbist
+   * - ``scan_clk``
+     - ports ``core_clk`` and ``lite_clk``, both driven by the tester
+     - 10 ns
+     - shift
+
+Only the register file runs on ``lite_clk``. Paths between the clocks are
+ordinary single-cycle paths: the core samples the configuration at start of
+frame, and the register file reads the core's status, error flags and parity
+counters. Because the two clock pins are driven by separate branches of the
+chip's tree, those paths carry 20 ps of extra setup and hold uncertainty (47
+and 28 ps), which the integration notes state as a limit on the chip.
+
+The kit has no flip-flop with an enable, so registers that hold during a stall
+are clocked through ``gpdm_clock_gate``, the kit's integrated clock gate. Each
+pipeline unit has one gate on ``advance``, the window's column register and
+the line buffer's word registers have gates on their own enables, 22 gates in
+all. In scan shift every gate is opened by its test pin. The trees are built
+with ``core_clk`` entering at the inner corner of the L, where no sink lies
+farther than about 290 um, and ``lite_clk`` on the south edge with its short
+tree padded to the core tree's insertion. The limits are 350 ps of insertion
+for ``core_clk``, 420 ps for ``lite_clk`` and 80 ps of skew.
+
+Timing budgets
+--------------
+
+The read path from a macro is the tightest fixed path. Of the 909 ps, 27 ps go
+to uncertainty and 240 ps to the macro's access (218 ps with the 10% derate of
+a typical-only view), leaving about 640 ps for the read bus, the 4:1 bank
+select (one AND-OR level) and the register's setup. The farthest read pin is
+about 250 um of wire from the bank-select register, about 120 ps buffered.
+
+Port budgets count from the mean clock arrival at the registers. The input
+stream's 360 ps leaves about 520 ps inside the block for the pin register,
+which stands next to the pins on the notch's inner edge. The output stream
+leaves 455 ps, enough for the output FIFO's head register beside the east pins
+and a reset gate. The register port has 820 ps of its 1,818 ps each way.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is three times as tall as it is wide,
+with the northwest quarter left to the sensor receiver. Its width ``W`` follows
+from the synthesized area at the starting utilization of 52%: the core is the
+L less a 2.16 um margin, ``(W - 2m)(1.5W - 2m) + (W/2 - 2m) 1.5W``, and must
+hold the standard cells and the twelve macros (16,854 um2 by their LEF size)
+at 52%. For the 7,914 um2 of run r03 this gives ``W`` = 149.58 um, a die of
+149.58 by 448.74 um with a 74.79 by 224.37 um notch. The two macro rows need
+143 um of width, so utilization, not the macros, sets the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um, at W = 149.58)
+     - holds
+   * - south strip
+     - x 2 to 148, y 2 to 14
+     - register file, memory BIST, test control, reset synchronizers
+   * - macro array
+     - x 2 to 148, y 15.1 to 183.4
+     - twelve macros in two rows of six, each with a 6 um pin channel on its
+       west side for its wrapper and hold buffers
+   * - line buffer strip
+     - x 2 to 148, y 184.4 to 222.2
+     - input queue, sequencer, write path, bank select
+   * - upper long leg
+     - x 77 to 148, y 222.2 to 446.6
+     - window, guide, gradients, interpolator, Stokes, degree and angle
+       pipelines, output FIFO
+
+The lower row holds banks 0 and 1 (west and east three macros), the upper row
+banks 2 and 3. Every macro stays unrotated, so its pins on the west edge keep
+their M4 tracks. Macro rows stand on multiples of 2.16 um, where the M4 tracks
+and the cell rows meet. The regions hold their units for a first global
+placement and are then released, so that timing-driven placement and later
+buffers can use the whole core.
+
+Pins. ``core_clk`` and ``core_rst_n`` are lowest on the notch's inner
+vertical edge (the inner corner), the input stream just above them, low on that
+edge next to the line buffer strip. The output stream is on the east edge of
+the upper leg, beside the output FIFO. The register port, test pins,
+``lite_clk`` and ``lite_rst_n`` are on the south edge. Pins are on M4 on
+vertical edges and M5 on horizontal ones.
+
+Power grid. M1 and M2 rails follow the rows, M5 straps run over rows and
+macros (the macros' own supply is on M4 stripes) at a 5.4 um pitch, M6 and M7
+straps at 21.6 um, and M8 and M9 form a mesh of 1.6 um straps at an 8 um pitch.
+Signals use M1 to M7 only. The block is fed from bumps at a 50 um pitch from
+(25, 25) um, VDD and VSS in a checkerboard, each reaching the M9 straps under a
+16 by 16 um pad.
+
+Scan. The flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after the first global placement into 16 chains: 15 of
+about 840 ``core_clk`` flip-flops and one of the 143 ``lite_clk`` flip-flops.
+The kit's scan flip-flop has only an inverted output, so each stage inverts.

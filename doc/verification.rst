@@ -1,0 +1,89 @@
+Verification
+============
+
+The design is checked against the reference model in ``model/gpdm_model.py``,
+which follows the specification bit for bit. The model's generator writes the
+vectors of every case under ``tests/cases/``; the top-level testbench drives
+them through the block's pins and compares every result beat. The testbench
+and the model were written from the specification, independently of the RTL.
+
+Testbench runs
+--------------
+
+Each run ends with ``BENCH PASS`` only if every check passed. All eleven take
+about 5 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - the power-virus workload: 16 lines of 4,096 pixels of full-swing noise,
+       input every cycle, every result beat, the throughput (``FIGURE
+       pixels_per_kcycle``, at least 2,000) and the latency (at most three
+       line times and 64 cycles)
+   * - ``test=frames``
+     - small and full-width frames back to back with gaps of 0, 1, 2 and 300
+       cycles and one line, a frame that starts in the previous one's flush
+       with another configuration, a width change, a 16 x 4,096 frame;
+       ``s_axis_tready`` never falls while ``m_axis_tready`` is high
+   * - ``test=backpressure``
+     - random ``m_axis_tready`` and input gaps over full-width frames of every
+       ``WIDTH / 4 mod 4``; no beat lost, duplicated or changed while held
+   * - ``test=borders``
+     - every border mode, single bright pixels of each angle, black and white
+       frames, the degree threshold, flat thresholds 0, 2,050 and 16,383
+   * - ``test=malformed``
+     - early and missing ``tlast``, ``tuser`` in mid-frame, beats without a
+       frame, clamped width and height, the flush abort (pauses of exactly
+       ``FLUSH_TIMEOUT`` and two cycles more), ``ERRORS`` and its clearing
+   * - ``test=parity``
+     - parity injection with exact counts per slot, clearing
+   * - ``test=regs``
+     - reset values, every byte strobe of every register, unmapped addresses,
+       write address and data in either order, a read and a write meeting on
+       one register
+   * - ``test=mbist``
+     - March C- through the pins, BIST stopped mid-run and restarted, a core
+       reset during BIST, a frame after BIST with zero parity counts
+   * - ``test=resets``
+     - each reset alone and both, in mid-traffic, at the minimum length, in
+       every phase of a handshake and in both phases of ``lite_clk``, during a
+       full output FIFO, and an access in the first cycle after each
+   * - ``test=random``, seeds 1 and 2
+     - random frames, configurations, gaps, back-pressure and register traffic
+
+The design's own assertions (at most one macro access a cycle, a beat only
+with ``advance``) run in every simulation.
+
+Other tests
+-----------
+
+* ``tests/sram_wrapper_tb.sv`` runs in the four-state simulator: through
+  ``gpdm_sram_256x128`` and the project's macro model it writes 0 over 1 and
+  over an unknown word and reads exactly 0. With the kit's model, which ORs
+  writes, it fails.
+* ``model/test_model.py`` holds the model to the specification's tables and
+  to hand-worked cases.
+* The sign-off command's coverage check needs 90% of lines and branches and
+  passes. Its mutation check catches 27 of 30 mutants over all modules and 20
+  of 20 in control logic.
+
+Known weaknesses
+----------------
+
+These were found by the mutation check or by reading, and are not covered.
+
+* No stimulus at the pins can make a macro fail BIST, so the fail map and
+  ``test_mbist_fail`` are only seen at 0 in simulation (mutant 3, fail map
+  bit 7 stuck at 0, survives).
+* The window's start-of-frame register without its reset (mutant 6) and
+  ``advance`` without the reset term (mutant 17) change nothing at the pins
+  under any reset that the interface allows: every reset lasts four cycles and
+  the pipeline advances during it. Mutant 17 changes ``m_axis_tdata`` only
+  while ``m_axis_tvalid`` is low, where the interface defines no value.
+* ``FLUSH_TIMEOUT`` counts cycles inside the engine, and a frame joining a
+  flush may leave one beat in the input queue, so at the pins the abort edge is
+  known to within one cycle; the bench tests a pause of exactly the timeout
+  and one two cycles longer.
