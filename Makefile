@@ -38,10 +38,28 @@ export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_RESULTS := $(RESULTS)
 
-.PHONY: ci synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
+.PHONY: ci model-test sram-wrapper-test function-checks early-check synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
 
-# Landing checks of the flow
-ci: ci-flow check-floorplan-bad
+# Landing checks: the model, the macro model, the sign-off command's function checks, the
+# flow through global placement with equivalence, the early sign-off of that layout, and
+# the floorplan check with its bad case
+SIGNOFF_CONFIG := signoff/gyulor_pdm.toml
+SIGNOFF_OUT := build/signoff_ci
+
+ci: model-test sram-wrapper-test function-checks ci-flow early-check check-floorplan-bad
+	@echo "ci: all landing checks passed"
+
+model-test:
+	python3 -m unittest model/test_model.py
+
+sram-wrapper-test:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" tests/run_sram_wrapper.sh
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early-check: global
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/global_place.def --out $(SIGNOFF_OUT)/early
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
@@ -128,6 +146,106 @@ $(RESULTS)/place.odb $(RESULTS)/place.def &: $(STAMPS)/place.hash
 $(RESULTS)/place.png: $(RESULTS)/place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=480 $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1
 
+# Layout from the clock tree on: both corners' views, slow and fast, with the macro's view in each
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+export FLOW_FAST_LIBS := $(FAST_LIBS)
+LATE_SCRIPTS := flow/setup.tcl flow/corners.tcl
+
+.PHONY: cts route final gds final-image views signoff-layout power-sources ir-map
+
+cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/final.odb $(RESULTS)/final.gds $(RESULTS)/final.png
+gds: $(RESULTS)/final.gds
+final-image: $(RESULTS)/final.png
+
+# Clock trees, repair at both corners and detailed placement
+$(STAMPS)/cts.hash: $(RESULTS)/place.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) flow/cts.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(RESULTS)/cts.odb: $(STAMPS)/cts.hash
+	$(call run,cts,FLOW_DB_IN=$(RESULTS)/place.odb FLOW_REPORTS=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl)
+
+# Global and detailed routing, repair on extracted wires, fill
+$(STAMPS)/route.hash: $(RESULTS)/cts.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) flow/route.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(RESULTS)/route.odb $(RESULTS)/route.def &: $(STAMPS)/route.hash
+	$(call run,route,FLOW_DB_IN=$(RESULTS)/cts.odb FLOW_REPORTS=$(REPORTS)/route $(LAYOUT) flow/route.tcl)
+
+# Final checks, database, DEF, netlists and parasitics
+FINAL_RESULTS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_physical.v final.spef)
+$(STAMPS)/final.hash: $(RESULTS)/route.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) flow/finish.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(FINAL_RESULTS) &: $(STAMPS)/final.hash
+	$(call run,final,FLOW_DB_IN=$(RESULTS)/route.odb FLOW_REPORTS=$(REPORTS)/final $(LAYOUT) flow/finish.tcl)
+
+# GDS of the final DEF with the cells' layouts. The kit's fakeram has no layout, so it stays an
+# empty cell that the decks take as a black box of its LEF pins.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(STAMPS)/gds.hash: $(RESULTS)/final.def FORCE
+	$(call stamp,$< flow/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LEFS),$(KLAYOUT_PYTHON))
+
+$(RESULTS)/final.gds: $(STAMPS)/gds.hash
+	$(call run,gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(RESULTS)/final.def --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty fakeram_256x128 --out $@)
+
+$(RESULTS)/final.png: $(RESULTS)/final.def flow/route_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=200 $(PICTURE) flow/route_image.tcl > $(LOGS)/final_image.log 2>&1
+
+# Hand-off views: for each corner the functional constraints without driving cells, then the
+# Liberty model from them, each in a session of its own; the LEF abstract with the slow one
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).sdc)
+view_settings = FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_CORNER=$(1) FLOW_VIEWS=$(VIEWS) \
+  FLOW_DB_IN=$(RESULTS)/final.odb FLOW_SPEF=$(RESULTS)/final.spef FLOW_REPORTS=$(REPORTS)/views_$(1)
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/views.hash: $(RESULTS)/final.odb $(RESULTS)/final.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/views.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS) $(VIEW_CORNERS))
+
+$(VIEW_FILES) &: $(STAMPS)/views.hash
+	@mkdir -p $(VIEWS)
+	$(call run,views_SS_sdc,$(call view_settings,SS) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
+	$(call run,views_SS_model,$(call view_settings,SS) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_SS.sdc $(LAYOUT) flow/views.tcl)
+	$(call run,views_TT_sdc,$(call view_settings,TT) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
+	$(call run,views_TT_model,$(call view_settings,TT) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_TT.sdc $(LAYOUT) flow/views.tcl)
+	$(call run,views_FF_sdc,$(call view_settings,FF) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
+	$(call run,views_FF_model,$(call view_settings,FF) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_FF.sdc $(LAYOUT) flow/views.tcl)
+
+# What the sign-off configuration's [files] name: the synthesized netlist, the final DEF and its GDS
+signoff-layout: $(RESULTS)/synth.v $(RESULTS)/final.def $(RESULTS)/final.gds
+	@ls -l $^
+
+# Supply sources at the bumps, as the [power] table of the sign-off configuration
+$(RESULTS)/power_sources.toml: $(RESULTS)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< > $@
+
+power-sources: $(RESULTS)/power_sources.toml
+	@cat $<
+
+# Map of the static drop on VDD. IR_VOLTAGES may name the voltage file of a sign-off run; by
+# default the flow's own analysis makes one, fed at the bump points, at the typical corner with
+# the timer's default activity and 1.5 mW for each macro.
+IR_VOLTAGES ?= $(REPORTS)/ir/VDD.voltage.csv
+TYPICAL_VDD := 0.7
+
+$(REPORTS)/ir/VDD.voltage.csv: $(RESULTS)/final.odb $(RESULTS)/final.spef $(RESULTS)/final.def flow/ir.tcl scripts/bump_sources.py
+	@mkdir -p $(@D)
+	python3 scripts/bump_sources.py $(RESULTS)/final.def --vsrc VDD $(@D)/VDD.sources --volts $(TYPICAL_VDD) > /dev/null
+	$(call run,ir,FLOW_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS))" FLOW_SDC=constraints/func.sdc FLOW_DB_IN=$(RESULTS)/final.odb \
+	  FLOW_SPEF=$(RESULTS)/final.spef FLOW_REPORTS=$(REPORTS)/ir IR_NET=VDD IR_SUPPLY=$(TYPICAL_VDD) \
+	  IR_SOURCES=$(@D)/VDD.sources IR_VOLTAGES=$@ $(LAYOUT) flow/ir.tcl)
+
+$(RESULTS)/ir_VDD.png: $(IR_VOLTAGES) $(RESULTS)/final.def scripts/ir_map.py
+	python3 scripts/ir_map.py $< --def $(RESULTS)/final.def --supply $(TYPICAL_VDD) --height 560 --out $@
+
+ir-map: $(RESULTS)/ir_VDD.png
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -135,3 +253,236 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/times.txt
 
 FORCE:
+
+# Project's own sign-off checks
+# They read the final layout and netlist. CHECK_STAGE=place points them at the placed design, which
+# has no clock tree and no extracted parasitics yet. Each check exits 1 when it finds its target
+# missed and 2 when it cannot run, and each bad case passes only when its check rejects it.
+CHECK_STAGE ?= final
+CHECKS := build/checks
+CHECK_THREADS ?= 3
+CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(RESULTS)/$(CHECK_STAGE).def
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
+CHECK_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_TIMEOUT := timeout 1800
+CORE_PERIOD_NS := 0.909
+
+# One SPEF serves every corner. Before routing the clock check estimates wires from placement.
+ifeq ($(CHECK_STAGE),final)
+CHECK_SPEF ?= $(RESULTS)/final.spef
+else
+CHECK_SPEF ?= placement
+endif
+CHECK_SPEF_SS ?= $(CHECK_SPEF)
+CHECK_SPEF_TT ?= $(CHECK_SPEF)
+CHECK_SPEF_FF ?= $(CHECK_SPEF)
+
+# Liberty of one corner, every threshold voltage, with the macro's one typical view
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+
+# Liberty for the clock check. The timer loses the rising edge through the kit's clock gates when
+# case analysis holds their test enable at 1, as in scan shift, because of the condition on the gate's
+# open clock-to-output arc. That condition holds whenever the gate is open, so the copy leaves it out.
+TIMING_LIBERTY := $(CHECKS)/liberty
+timing_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(TIMING_LIBERTY)/$(notdir $(lib)),$(lib)))
+
+$(TIMING_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && previous ~ /timing_type : combinational_fall;/ \
+	  { previous = $$0; next } { print; previous = $$0 }' $< > $@
+	@test $$(grep -c 'clock_gating_integrated_cell' $@) -eq $$(( $$(wc -l < $<) - $$(wc -l < $@) )) || \
+	  { echo "clock check Liberty: $@ did not lose one condition for each clock gate"; rm -f $@; exit 2; }
+
+# Simulation models of the cells, from the typical Liberty. Liberty leaves the clock gates out, so
+# each of them takes the model in sim/, as the macro does.
+MODELS := $(CHECKS)/models
+MODEL_LIBS := $(filter-out %fakeram_256x128.lib,$(call corner_libs,TT))
+CELL_MODELS := $(MODELS)/cells.v $(MODELS)/other_cells.v sim/ICGx2_ASAP7_75t_R.v
+MACRO_MODEL := sim/fakeram_256x128.v
+
+$(MODELS)/cells.v:
+	@mkdir -p $(@D)
+	@echo "cell models from the typical Liberty"
+	@yosys -q -l $(@D)/cells.log -p '$(foreach lib,$(MODEL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+$(MODELS)/other_cells.v: scripts/sim_cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/sim_cell_models.py --out $@ --gate-model ICGx2_ASAP7_75t_R --liberty $(MODEL_LIBS) --lef $(CHECK_LEFS)
+
+# Verdict of a run from its log and its exit status in $status
+verdict = python3 scripts/log_verdict.py --name '$(1)' --log $(2) --status $$status --pass '$(3)' --fail '$(4)'
+
+# A bad case passes when its check exits 1 with the expected finding in its output, or in the log $(4)
+expect_rejection = status=$$?; cat $(1); \
+  if [ $$status -eq 1 ] && grep -Eq '$(2)' $(or $(4),$(1)); then echo "$(3): rejected, as it must be"; \
+  else echo "$(3): not rejected as expected (exit $$status)"; exit 1; fi
+
+OWN_CHECKS := check-scan-shift check-reset-outputs check-mbist-netlist check-utilization check-slvt-share \
+  check-clock-tree check-latency check-flat-timing
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+own-checks-bad:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-bad || failed="$$failed $$check-bad"; done; \
+	  if [ -n "$$failed" ]; then echo "bad cases not rejected:$$failed"; exit 1; fi; echo "every bad case rejected"
+
+# Scan shift through every chain of a netlist ($(1)) in the four-state simulator, in folder $(2)
+scan_shift = rm -rf $(2) && mkdir -p $(2) && \
+  { python3 scripts/scan_chains.py prepare --netlist $(1) --chains $(CHECK_CHAINS) --out $(2) $(CHECK_LEFS) \
+      > $(2)/prepare.log || { cat $(2)/prepare.log; exit 2; }; } && \
+  { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) scan_shift_tb tests/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODEL) \
+      $(1) +stimulus=$(2)/stimulus.hex +cycles=$$(cat $(2)/cycles) > $(2)/simulation.log 2>&1 || \
+    { tail -5 $(2)/simulation.log; echo "scan shift: CANNOT RUN: the simulation stopped, see $(2)/simulation.log"; \
+      exit 2; }; } && \
+  python3 scripts/scan_chains.py compare --record $(2)/chains.json --log $(2)/simulation.log
+
+check-scan-shift: $(CELL_MODELS)
+	@$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan_shift)
+
+check-scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	@python3 scripts/scan_chains.py break --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --cut tests/cases/scan_shift_bad/cut.txt --out $(CHECKS)/scan_shift_bad/netlist.v
+	@( $(call scan_shift,$(CHECKS)/scan_shift_bad/netlist.v,$(CHECKS)/scan_shift_bad/run) ) \
+	  > $(CHECKS)/scan_shift_bad/result.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/scan_shift_bad/result.txt,MISS chain [0-9]+: [0-9]+ of [0-9]+ shifted bits wrong,scan shift of a cut chain)
+
+# No control output unknown once reset has acted, in the four-state simulator: sources $(1), folder $(2)
+reset_outputs = mkdir -p $(2) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) reset_outputs_tb tests/reset_outputs_tb.sv \
+  $(1) > $(2)/simulation.log 2>&1; status=$$?; \
+  $(call verdict,$(3),$(2)/simulation.log,^RESET OUTPUTS PASS,^(RESET OUTPUTS FAIL|ERROR)); }
+
+check-reset-outputs: $(CELL_MODELS)
+	@$(call reset_outputs,$(RTL) $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v,$(CHECKS)/reset_outputs/rtl,reset outputs of the RTL)
+	@$(call reset_outputs,$(CELL_MODELS) $(MACRO_MODEL) $(CHECK_NETLIST),$(CHECKS)/reset_outputs/netlist,reset outputs of $(notdir $(CHECK_NETLIST)))
+
+check-reset-outputs-bad:
+	@rm -rf $(CHECKS)/reset_outputs_bad && mkdir -p $(CHECKS)/reset_outputs_bad && cp -r rtl $(CHECKS)/reset_outputs_bad/
+	@patch -s -p1 -d $(CHECKS)/reset_outputs_bad < tests/cases/reset_outputs_bad/regfile_rvalid_without_reset.patch
+	@( $(call reset_outputs,$(addprefix $(CHECKS)/reset_outputs_bad/,$(RTL)) $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v,$(CHECKS)/reset_outputs_bad/run,reset outputs of the RTL without one reset) ) \
+	  > $(CHECKS)/reset_outputs_bad/result.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/reset_outputs_bad/result.txt,s_axil_(rvalid|arready) is unknown,reset outputs with rvalid left without reset)
+
+# Memory BIST run of the testbench on a netlist ($(1)) with a macro model ($(2)), in folder $(3)
+mbist_netlist = mkdir -p $(3) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) tb \
+  tb/gyulor_pdm_tb.sv $(CELL_MODELS) $(2) $(1) +test=mbist +period_ns=$(CORE_PERIOD_NS) > $(3)/simulation.log 2>&1; \
+  status=$$?; $(call verdict,memory BIST on $(notdir $(1)),$(3)/simulation.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)); }
+
+check-mbist-netlist: $(CELL_MODELS)
+	@$(call mbist_netlist,$(CHECK_NETLIST),$(MACRO_MODEL),$(CHECKS)/mbist_netlist)
+
+check-mbist-netlist-bad: $(CELL_MODELS)
+	@( $(call mbist_netlist,$(CHECK_NETLIST),tests/cases/mbist_netlist_bad/fakeram_256x128.v,$(CHECKS)/mbist_netlist_bad) ) \
+	  > $(CHECKS)/mbist_netlist_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/mbist_netlist_bad.txt,test_mbist_fail high,memory BIST with a stuck macro bit,$(CHECKS)/mbist_netlist_bad/simulation.log)
+
+# Utilization at the floorplan, from its database, and of the layout
+check-utilization:
+	@mkdir -p $(CHECKS)/utilization
+	@test -f $(RESULTS)/floorplan.odb || { echo "utilization: CANNOT RUN: no $(RESULTS)/floorplan.odb"; exit 2; }
+	@CHECK_DB=$(RESULTS)/floorplan.odb CHECK_DEF=$(CHECKS)/utilization/floorplan.def $(LAYOUT) scripts/export_def.tcl \
+	  > $(CHECKS)/utilization/export.log 2>&1 || { cat $(CHECKS)/utilization/export.log; exit 2; }
+	@python3 scripts/utilization.py --stage floorplan --def $(CHECKS)/utilization/floorplan.def \
+	  --netlist $(RESULTS)/synth.v $(CHECK_LEFS)
+	@python3 scripts/utilization.py --stage layout --def $(CHECK_DEF) $(CHECK_LEFS)
+
+check-utilization-bad:
+	@mkdir -p $(CHECKS)/utilization_bad
+	@python3 scripts/utilization.py --stage floorplan --def tests/cases/utilization_bad/layout.def \
+	  --netlist tests/cases/utilization_bad/netlist.v $(CHECK_LEFS) > $(CHECKS)/utilization_bad/floorplan.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/utilization_bad/floorplan.txt,utilization: FAIL,utilization of an overfull floorplan)
+	@python3 scripts/utilization.py --stage layout --def tests/cases/utilization_bad/layout.def $(CHECK_LEFS) \
+	  > $(CHECKS)/utilization_bad/layout.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/utilization_bad/layout.txt,utilization: FAIL,utilization of an overfull layout)
+
+# SLVT share of the netlist
+check-slvt-share:
+	@python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST) $(CHECK_LEFS)
+
+check-slvt-share-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/slvt_share.py --netlist tests/cases/slvt_share_bad/netlist.v $(CHECK_LEFS) \
+	  > $(CHECKS)/slvt_share_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/slvt_share_bad.txt,SLVT share: FAIL,SLVT share of an SLVT-heavy netlist)
+
+# Clock insertion delay, skew and slew, one timer session for each corner and mode
+CHECK_CORNERS := SS TT FF
+CHECK_MODES := func shift mbist
+CLOCK_SESSIONS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),clock-tree-$(corner)-$(mode)))
+TIMER = openroad -no_init -threads 1 -exit
+
+# Corner $(1), mode $(2), folder $(3), extra script $(4)
+clock_tree = mkdir -p $(3) && { CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_OUT=$(3) CLOCK_DEF=$(CHECK_DEF) \
+  CLOCK_SDC=constraints/$(2).sdc CLOCK_SPEF=$(CHECK_SPEF_$(1)) CLOCK_LEFS="$(CHECK_LEFS)" \
+  CLOCK_LIBS="$(call timing_libs,$(1))" CLOCK_PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_EXTRA=$(4) \
+  $(CHECK_TIMEOUT) $(TIMER) scripts/clock_tree.tcl > $(3)/session.log 2>&1; status=$$?; \
+  grep -E '^$(1) $(2):' $(3)/session.log; \
+  $(call verdict,clock tree $(1) $(2),$(3)/session.log,^clock tree $(1) $(2): PASS,^(clock tree $(1) $(2): FAIL|MISS)); }
+
+.PHONY: $(CLOCK_SESSIONS)
+$(CLOCK_SESSIONS): clock-tree-%: $(foreach corner,$(CHECK_CORNERS),$(filter $(TIMING_LIBERTY)/%,$(call timing_libs,$(corner))))
+	@test -f $(CHECK_DEF) || { echo "clock tree: CANNOT RUN: no $(CHECK_DEF)"; exit 2; }
+	@mkdir -p $(CHECKS)/clock_tree
+	@$(call clock_tree,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS)/clock_tree/$*) \
+	  > $(CHECKS)/clock_tree/$*.txt 2>&1; status=$$?; cat $(CHECKS)/clock_tree/$*.txt; exit $$status
+
+check-clock-tree:
+	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(CLOCK_SESSIONS) > $(CHECKS)/clock_tree/sessions.txt 2>&1; \
+	  status=$$?; grep -v '^make' $(CHECKS)/clock_tree/sessions.txt; \
+	  if [ $$status -ne 0 ]; then echo "clock tree: FAIL or not run in some corner and mode"; exit 1; fi; \
+	  echo "clock tree: PASS in every corner and mode"
+
+check-clock-tree-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
+	@test -f $(CHECK_DEF) || { echo "clock tree: CANNOT RUN: no $(CHECK_DEF)"; exit 2; }
+	@( $(call clock_tree,SS,func,$(CHECKS)/clock_tree_bad,tests/cases/clock_tree_bad/slow_tree.tcl) ) \
+	  > $(CHECKS)/clock_tree_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/clock_tree_bad.txt,MISS core_clk tree: insertion delay,clock tree three times too slow)
+
+# Latency of the workload run. LATENCY_LOG may name the workload log of a sign-off bench run instead.
+LATENCY_LOG ?=
+check-latency:
+	@mkdir -p $(CHECKS)/latency
+	@if [ -z "$(LATENCY_LOG)" ]; then \
+	  $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) tb tb/gyulor_pdm_tb.sv $(RTL) \
+	    $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	    > $(CHECKS)/latency/workload.log 2>&1 || { tail -5 $(CHECKS)/latency/workload.log; \
+	    echo "latency: CANNOT RUN: the workload run failed"; exit 2; }; fi
+	@python3 scripts/latency.py --log $(or $(LATENCY_LOG),$(CHECKS)/latency/workload.log) --config tests/cases/workload/cfg.hex
+
+check-latency-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/latency.py --log tests/cases/latency_bad/workload.log --config tests/cases/workload/cfg.hex \
+	  > $(CHECKS)/latency_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/latency_bad.txt,latency: FAIL,latency of a late workload)
+
+# Flat timing across a hierarchy applies only where the netlist has more than one level
+check-flat-timing:
+	@python3 scripts/flat_netlist.py --netlist $(CHECK_NETLIST) $(CHECK_LEFS)
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/flat_netlist.py --netlist tests/cases/flat_timing_bad/netlist.v $(CHECK_LEFS) \
+	  > $(CHECKS)/flat_timing_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/flat_timing_bad.txt,MISS 2 modules,flat timing of a two-level netlist)
+
+# Sign-off: every stage to GDS, the hand-off views, the sign-off command's whole run and the
+# project's own checks. Misses stand in signoff/pending.
+.PHONY: signoff
+signoff: signoff-layout views
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
