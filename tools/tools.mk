@@ -22,4 +22,13 @@ EQUIVALENCE = python3 tools/eqcheck_run.py --top $(TOP) --template tools/eqcheck
 # Pictures come from the open tools
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# The GDS merge runs in KLayout's Python
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Four-state simulation of the project's own testbenches and netlists. A rule adds the sources and
+# plusargs, and names the top module after SIM_TOP and each include folder after SIM_INCLUDE.
+SIM_FOUR_STATE = poppy sim --threads 1 --build-threads $(CHECK_THREADS)
+SIM_TOP = --top
+SIM_INCLUDE = -I
