@@ -200,8 +200,10 @@ $(RESULTS)/final.png: $(RESULTS)/final.def flow/route_image.tcl
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).sdc)
-view_settings = FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_CORNER=$(1) FLOW_VIEWS=$(VIEWS) \
-  FLOW_DB_IN=$(RESULTS)/final.odb FLOW_SPEF=$(RESULTS)/final.spef FLOW_REPORTS=$(REPORTS)/views_$(1)
+# Corner $(1), step $(2), constraints $(3)
+view_session = $(call run,views_$(1)_$(2),FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_CORNER=$(1) \
+  FLOW_VIEW_STEP=$(2) FLOW_SDC=$(3) FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(RESULTS)/final.odb FLOW_SPEF=$(RESULTS)/final.spef \
+  FLOW_REPORTS=$(REPORTS)/views_$(1)_$(2) $(LAYOUT) flow/views.tcl)
 
 views: $(VIEW_FILES)
 
@@ -210,12 +212,12 @@ $(STAMPS)/views.hash: $(RESULTS)/final.odb $(RESULTS)/final.spef FORCE
 
 $(VIEW_FILES) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEWS)
-	$(call run,views_SS_sdc,$(call view_settings,SS) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
-	$(call run,views_SS_model,$(call view_settings,SS) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_SS.sdc $(LAYOUT) flow/views.tcl)
-	$(call run,views_TT_sdc,$(call view_settings,TT) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
-	$(call run,views_TT_model,$(call view_settings,TT) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_TT.sdc $(LAYOUT) flow/views.tcl)
-	$(call run,views_FF_sdc,$(call view_settings,FF) FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/views.tcl)
-	$(call run,views_FF_model,$(call view_settings,FF) FLOW_VIEW_STEP=model FLOW_SDC=$(VIEWS)/$(TOP)_FF.sdc $(LAYOUT) flow/views.tcl)
+	$(call view_session,SS,constraints,constraints/func.sdc)
+	$(call view_session,SS,model,$(VIEWS)/$(TOP)_SS.sdc)
+	$(call view_session,TT,constraints,constraints/func.sdc)
+	$(call view_session,TT,model,$(VIEWS)/$(TOP)_TT.sdc)
+	$(call view_session,FF,constraints,constraints/func.sdc)
+	$(call view_session,FF,model,$(VIEWS)/$(TOP)_FF.sdc)
 
 # What the sign-off configuration's [files] name: the synthesized netlist, the final DEF and its GDS
 signoff-layout: $(RESULTS)/synth.v $(RESULTS)/final.def $(RESULTS)/final.gds
