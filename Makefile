@@ -367,13 +367,13 @@ reset_outputs = mkdir -p $(2) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP)
   $(call verdict,$(3),$(2)/simulation.log,^RESET OUTPUTS PASS,^(RESET OUTPUTS FAIL|ERROR)); }
 
 check-reset-outputs: $(CELL_MODELS)
-	@$(call reset_outputs,$(RTL) $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v,$(CHECKS)/reset_outputs/rtl,reset outputs of the RTL)
+	@$(call reset_outputs,$(RTL) $(MACRO_MODEL) $(CELL_MODELS),$(CHECKS)/reset_outputs/rtl,reset outputs of the RTL)
 	@$(call reset_outputs,$(CELL_MODELS) $(MACRO_MODEL) $(CHECK_NETLIST),$(CHECKS)/reset_outputs/netlist,reset outputs of $(notdir $(CHECK_NETLIST)))
 
-check-reset-outputs-bad:
+check-reset-outputs-bad: $(CELL_MODELS)
 	@rm -rf $(CHECKS)/reset_outputs_bad && mkdir -p $(CHECKS)/reset_outputs_bad && cp -r rtl $(CHECKS)/reset_outputs_bad/
 	@patch -s -p1 -d $(CHECKS)/reset_outputs_bad < tests/cases/reset_outputs_bad/regfile_rvalid_without_reset.patch
-	@( $(call reset_outputs,$(addprefix $(CHECKS)/reset_outputs_bad/,$(RTL)) $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v,$(CHECKS)/reset_outputs_bad/run,reset outputs of the RTL without one reset) ) \
+	@( $(call reset_outputs,$(addprefix $(CHECKS)/reset_outputs_bad/,$(RTL)) $(MACRO_MODEL) $(CELL_MODELS),$(CHECKS)/reset_outputs_bad/run,reset outputs of the RTL without one reset) ) \
 	  > $(CHECKS)/reset_outputs_bad/result.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/reset_outputs_bad/result.txt,s_axil_(rvalid|arready) is unknown,reset outputs with rvalid left without reset)
 
