@@ -6,8 +6,8 @@ source [file join $constraints clocks.sdc]
 # test_mode and test_scan_en have no case analysis here, unlike in the sign-off
 # modes, so that repair also sees the scan shift paths and fixes their hold.
 
-# Memory BIST is idle and the pixel engine runs.
-set_case_analysis 0 [get_ports test_mbist_en]
+# test_mbist_en has no case analysis either, so that repair also sees the
+# memory BIST paths, which are timed in the mbist mode at the core clock.
 
 # The layout reads this file again once the clock tree is built, with
 # ::clock_tree_built at 1, so that the port budgets follow the built tree.
