@@ -455,11 +455,11 @@ check-clock-tree-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
 
 # Latency of the workload run. LATENCY_LOG may name the workload log of a sign-off bench run instead.
 LATENCY_LOG ?=
-check-latency:
+check-latency: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/latency
 	@if [ -z "$(LATENCY_LOG)" ]; then \
 	  $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) tb tb/gyulor_pdm_tb.sv $(RTL) \
-	    $(MACRO_MODEL) sim/ICGx2_ASAP7_75t_R.v +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	    $(MACRO_MODEL) $(CELL_MODELS) +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	    > $(CHECKS)/latency/workload.log 2>&1 || { tail -5 $(CHECKS)/latency/workload.log; \
 	    echo "latency: CANNOT RUN: the workload run failed"; exit 2; }; fi
 	@python3 scripts/latency.py --log $(or $(LATENCY_LOG),$(CHECKS)/latency/workload.log) --config tests/cases/workload/cfg.hex
