@@ -55,3 +55,25 @@ macros' timing is an estimate.
      - not run
      - not run
      - r03_placement.rst
+   * - r04
+     - 3f6eeb3
+     - routed, GDS
+     - 49,544
+     - 9,620 (placed)
+     - +22.2
+     - 0
+     - +2.3 ps
+     - 0
+     - 0
+     - r04_route.rst
+   * - r05
+     - 86692da
+     - whole sign-off
+     - 49,732
+     - 9,607 (placed)
+     - +25.6
+     - 0
+     - -0.8 ps (shift, FF)
+     - 0
+     - 0
+     - r05_signoff.rst
