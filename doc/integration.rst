@@ -29,6 +29,8 @@ chip's tree and a divider. The block's timing assumes that their rising edges
 differ by at most 20 ps at the block's pins, at every corner, and this is a
 requirement on the chip's clock tree. The 20 ps are added to the setup and hold
 uncertainty of every path between the two clocks in the block's constraints.
+Inside the block both trees insert about 250 ps at the slow corner and 145 to
+155 ps at the fast one (run r05); the Liberty views carry the exact figures.
 
 Port timing
 -----------
