@@ -65,7 +65,7 @@ ECO stage on the routed database that does not exist yet.
 | `constraints/` | SDC by mode (func, shift, mbist) and the flow's SDC |
 | `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, finish, views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | the project's own checks and small helpers |
+| `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table, run records, sign-off figures and pictures |
 
