@@ -377,18 +377,25 @@ check-reset-outputs-bad: $(CELL_MODELS)
 	  > $(CHECKS)/reset_outputs_bad/result.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/reset_outputs_bad/result.txt,s_axil_(rvalid|arready) is unknown,reset outputs with rvalid left without reset)
 
-# Memory BIST run of the testbench on a netlist ($(1)) with a macro model ($(2)), in folder $(3)
+# Memory BIST run of the testbench on a netlist ($(1)) with a macro model ($(2)), in folder $(3), with plusargs $(4)
 mbist_netlist = mkdir -p $(3) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) tb \
-  tb/gyulor_pdm_tb.sv $(CELL_MODELS) $(2) $(1) +test=mbist +period_ns=$(CORE_PERIOD_NS) > $(3)/simulation.log 2>&1; \
-  status=$$?; $(call verdict,memory BIST on $(notdir $(1)),$(3)/simulation.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)); }
+  tb/gyulor_pdm_tb.sv $(CELL_MODELS) $(2) $(1) $(4) +period_ns=$(CORE_PERIOD_NS) > $(3)/simulation.log 2>&1; \
+  status=$$?; $(call verdict,memory BIST $(5) on $(notdir $(1)),$(3)/simulation.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)); }
 
+# A clean run between frames, then a faulty bit in each macro in turn, which must set that macro's
+# fail map bit alone
 check-mbist-netlist: $(CELL_MODELS)
-	@$(call mbist_netlist,$(CHECK_NETLIST),$(MACRO_MODEL),$(CHECKS)/mbist_netlist)
+	@$(call mbist_netlist,$(CHECK_NETLIST),$(MACRO_MODEL),$(CHECKS)/mbist_netlist/clean,+test=mbist,without faults)
+	@$(call mbist_netlist,$(CHECK_NETLIST),$(MACRO_MODEL),$(CHECKS)/mbist_netlist/faults,+test=mbist_faults,with faults)
 
 check-mbist-netlist-bad: $(CELL_MODELS)
-	@( $(call mbist_netlist,$(CHECK_NETLIST),tests/cases/mbist_netlist_bad/fakeram_256x128.v,$(CHECKS)/mbist_netlist_bad) ) \
-	  > $(CHECKS)/mbist_netlist_bad.txt 2>&1; \
-	  $(call expect_rejection,$(CHECKS)/mbist_netlist_bad.txt,test_mbist_fail high,memory BIST with a stuck macro bit,$(CHECKS)/mbist_netlist_bad/simulation.log)
+	@mkdir -p $(CHECKS)/mbist_netlist_bad
+	@( $(call mbist_netlist,$(CHECK_NETLIST),tests/cases/mbist_netlist_bad/fakeram_256x128.v,$(CHECKS)/mbist_netlist_bad/unflagged,+test=mbist_faults,with faults the model ignores) ) \
+	  > $(CHECKS)/mbist_netlist_bad/unflagged.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/mbist_netlist_bad/unflagged.txt,test_mbist_fail low at done,memory BIST with faults that never reach the read data,$(CHECKS)/mbist_netlist_bad/unflagged/simulation.log)
+	@( $(call mbist_netlist,$(CHECK_NETLIST),$(MACRO_MODEL),$(CHECKS)/mbist_netlist_bad/stuck,+test=mbist '+sram_fault=gen_bank[2].gen_column[1].' +sram_fault_address=53 +sram_fault_bit=77,with a stuck bit) ) \
+	  > $(CHECKS)/mbist_netlist_bad/stuck.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/mbist_netlist_bad/stuck.txt,test_mbist_fail high at done,memory BIST with a stuck macro bit,$(CHECKS)/mbist_netlist_bad/stuck/simulation.log)
 
 # Utilization at the floorplan, from its database, and of the layout
 check-utilization:

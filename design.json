@@ -68,6 +68,7 @@
       "+test=parity",
       "+test=regs",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2"

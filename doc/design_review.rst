@@ -135,3 +135,14 @@ the test or run that covers it. Test runs are named as in ``design.json``.
        between ``core_clk`` and ``lite_clk``, and stated in the integration
        notes as a requirement on the chip's clock tree.
      - sign-off timing in every mode
+   * - C7
+     - No simulation makes a macro fail BIST, so ``test_mbist_fail`` and the
+       12-bit fail map are only ever seen at 0. A fail map bit stuck at 0 in
+       the ``STATUS`` read data (mutant 3) survives every run.
+     - serious
+     - The project's macro model takes one stuck or inverted bit in a macro
+       chosen by instance path, and a bench run moves it through all twelve
+       macros. The same run and the netlist BIST check expect
+       ``test_mbist_fail`` and exactly that macro's map bit.
+     - ``test=mbist_faults``; ``make check-mbist-netlist`` and its bad case
+       on the final netlist; mutant 3 caught

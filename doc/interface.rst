@@ -470,6 +470,10 @@ after it falls. ``m_axis_tvalid`` stays low, since the engine must be idle, with
 its output drained, when BIST starts. BIST does not check that it is. ``test_mbist_done`` rises when both passes are over (5,120 operations
 and a few cycles of pipeline) and stays high, together with
 ``test_mbist_fail`` and the fail map in ``STATUS``, until ``test_mbist_en``
-falls. The fail map bit of macro ``3 * bank + column`` is set when any read of
-that macro returned a wrong word. The macro contents after BIST are the last
-background, and they are never counted as parity errors.
+falls. Macro ``3 * bank + column`` (bank ``w mod 4`` of line buffer word
+``w``, column 0 to 2 for word bits 0 to 127, 128 to 255 and 256 to 383) owns
+fail map bit ``3 * bank + column``, which is ``STATUS`` bit
+``16 + 3 * bank + column``. That bit is set when any read of that macro
+returned a wrong word, and a fault in one macro sets no other bit, so
+``test_mbist_fail`` is the OR of the map. The macro contents after BIST are the
+last background, and they are never counted as parity errors.

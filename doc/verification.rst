@@ -10,8 +10,9 @@ and the model were written from the specification, independently of the RTL.
 Testbench runs
 --------------
 
-Each run ends with ``BENCH PASS`` only if every check passed. All eleven take
-about 5 s together in Verilator.
+Each run ends with ``BENCH PASS`` only if every check passed. All twelve take
+about 7 s together in Verilator (7.2 s in the sign-off bench check, of which
+``test=mbist_faults`` takes 1.2 s).
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,13 @@ about 5 s together in Verilator.
    * - ``test=mbist``
      - March C- through the pins, BIST stopped mid-run and restarted, a core
        reset during BIST, a frame after BIST with zero parity counts
+   * - ``test=mbist_faults``
+     - BIST with no fault, then with one faulty macro bit in each of the
+       twelve macros in turn, then with none again. A faulty run must end
+       with ``test_mbist_fail`` high and exactly that macro's bit in the
+       ``STATUS`` fail map, and both clear when ``test_mbist_en`` falls. The
+       faults are stuck at 0, stuck at 1 and inverted bits, one in every
+       16-bit compare group of the wrappers
    * - ``test=resets``
      - each reset alone and both, in mid-traffic, at the minimum length, in
        every phase of a handshake and in both phases of ``lite_clk``, during a
@@ -57,6 +65,43 @@ about 5 s together in Verilator.
 The design's own assertions (at most one macro access a cycle, a beat only
 with ``advance``) run in every simulation.
 
+Macro faults
+------------
+
+The project's macro model (``sim/fakeram_256x128.v``) can hold one faulty bit,
+which is off unless a run asks for it. The plusargs below set it at the start
+of a run, and ``test=mbist_faults`` moves it between its BIST runs by writing
+the same settings in the model's package ``fakeram_256x128_fault``. We use the
+package because one run has to cover all twelve macros: the sign-off bench
+takes twelve runs at most and may not reach into the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+sram_fault=PATH``
+     - none
+     - part of an instance path, for example ``gen_bank[2].gen_column[1].``
+       for macro 7. Every macro whose path contains it is faulty.
+   * - ``+sram_fault_address=N``
+     - 0
+     - macro address of the faulty word
+   * - ``+sram_fault_bit=N``
+     - 0
+     - faulty bit, 0 to 127
+   * - ``+sram_fault_kind=K``
+     - ``stuck0``
+     - ``stuck0``, ``stuck1``, or ``flip`` for a bit that reads back inverted
+
+The fault acts on the read data. The same path part matches the RTL's
+instance and the netlist's escaped name (``\gen_bank[2].gen_column[1].u_sram.u_macro``),
+because the simulators print an escaped name without its backslash. On the
+final netlist of the last whole sign-off run, flattened and built in Verilator
+as the sign-off's gate-level check does, ``test=mbist_faults`` passed from a
+random start and from all ones in about 10 s a run.
+
 Other tests
 -----------
 
@@ -66,18 +111,27 @@ Other tests
   writes, it fails.
 * ``model/test_model.py`` holds the model to the specification's tables and
   to hand-worked cases.
+* ``make check-mbist-netlist`` runs ``test=mbist`` and ``test=mbist_faults``
+  on the final netlist in the four-state simulator. Its bad case
+  (``make check-mbist-netlist-bad``) must be rejected twice, once for
+  ``test=mbist_faults`` with a macro model that ignores the fault settings
+  (``tests/cases/mbist_netlist_bad/``) and once for ``test=mbist`` with a bit
+  of macro 7 stuck at 0 by plusargs. On the final netlist of run r05 the check
+  passed in 27 s, and both bad cases were rejected in 28 s.
 * The sign-off command's coverage check needs 90% of lines and branches and
-  passes. Its mutation check catches 27 of 30 mutants over all modules and 20
-  of 20 in control logic.
+  passes. Its mutation check, run alone on the twelve runs above, catches 28
+  of 30 mutants over all modules (one more proved equivalent) and 20 of 20 in
+  control logic. Mutant 3, fail map bit 7 stuck at 0 in the register read
+  data, is caught by ``test=mbist_faults``.
 
 Known weaknesses
 ----------------
 
 These were found by the mutation check or by reading, and are not covered.
 
-* No stimulus at the pins can make a macro fail BIST, so the fail map and
-  ``test_mbist_fail`` are only seen at 0 in simulation (mutant 3, fail map
-  bit 7 stuck at 0, survives).
+* BIST sees only single faults of the macro model, one stuck or inverted bit
+  at a time. Coupling and address faults are never injected, and no run puts
+  faults in two macros at once.
 * The window's start-of-frame register without its reset (mutant 6) and
   ``advance`` without the reset term (mutant 17) change nothing at the pins
   under any reset that the interface allows: every reset lasts four cycles and

@@ -684,10 +684,13 @@
     finish_run();
   endtask
 
-  // Memory BIST: done, no fail, engine held, then clean frames (D5)
-  task automatic run_mbist(input int next_id, input bit frame_waiting);
+  // Memory BIST: done with the expected fail map, engine held, then clean frames (D5)
+  task automatic run_mbist(input int next_id, input bit frame_waiting, input logic [11:0] failmap = 12'd0,
+                           input string what = "");
     longint start;
     longint done_at;
+    logic fail;
+    fail = failmap != 12'd0;
     start = 0;
     done_at = -1;
     @(negedge core_clk);
@@ -697,32 +700,36 @@
       post_job(next_id, 6, 1'b1, 0, -1, 1'b0);
     while (done_at < 0) begin
       @(posedge core_clk);
-      if (test_mbist_fail !== 1'b0)
-        report_error("test_mbist_fail high");
       if (test_mbist_done === 1'b1)
         done_at = cycle;
+      if (test_mbist_done === 1'b1 && test_mbist_fail !== fail)
+        report_error($sformatf("test_mbist_fail %s at done%s", fail ? "low" : "high", what));
+      else if (test_mbist_done !== 1'b1 && test_mbist_fail !== 1'b0)
+        report_error($sformatf("test_mbist_fail high before done%s", what));
       if (cycle - start > 5120 + 256) begin
-        report_error("memory BIST not done after 5376 cycles");
+        report_error($sformatf("memory BIST not done after 5376 cycles%s", what));
         done_at = cycle;
       end
     end
-    $display("INFO memory BIST done %0d cycles after test_mbist_en rose", done_at - start);
+    $display("INFO memory BIST done %0d cycles after test_mbist_en rose%s", done_at - start, what);
     if (done_at - start < 5120)
       report_error($sformatf("memory BIST done after %0d cycles, fewer than its 5120 operations", done_at - start));
     if (done_at - start > 5120 + 64)
       report_error($sformatf("memory BIST done after %0d cycles, more than 5120 and a few", done_at - start));
-    reg_check(RegStatus, 32'h8, "STATUS with memory BIST done", 32'h0FFF_001F);
+    reg_check(RegStatus, {4'd0, failmap, 11'd0, fail, 4'h8}, {"STATUS with memory BIST done", what}, 32'h0FFF_001F);
     for (int i = 0; i < 100; i++) begin
       @(posedge core_clk);
-      if (test_mbist_done !== 1'b1 || test_mbist_fail !== 1'b0)
-        report_error("test_mbist_done or test_mbist_fail changed while test_mbist_en is high");
+      if (test_mbist_done !== 1'b1 || test_mbist_fail !== fail) begin
+        report_error({"test_mbist_done or test_mbist_fail not held while test_mbist_en is high", what});
+        break;
+      end
     end
     @(negedge core_clk);
     test_mbist_en = 1'b0;
     wait_cycles(3);
     if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)
-      report_error("test_mbist_done still high after test_mbist_en fell");
-    reg_check(RegStatus, 32'h0, "STATUS after memory BIST", 32'h0FFF_0018);
+      report_error({"test_mbist_done or test_mbist_fail still high after test_mbist_en fell", what});
+    reg_check(RegStatus, 32'h0, {"STATUS after memory BIST", what}, 32'h0FFF_0018);
   endtask
 
   // A run stopped part way reports nothing, and the next one is a full run
@@ -809,6 +816,28 @@
       core_rst_n = 1'b0;
     if (lite)
       lite_rst_n = 1'b0;
+  endtask
+
+  // One faulty bit moved through the twelve macros, with a clean run before and
+  // after. Kinds, bits and addresses vary, so every 16-bit compare group of the
+  // wrappers sees a fault, at even and at odd addresses.
+  task automatic test_mbist_faults();
+    string kinds [3] = '{"stuck0", "stuck1", "flip"};
+    start_run(120000);
+    run_mbist(0, 1'b0, 12'd0, " with no fault");
+    for (int macro = 0; macro < 12; macro++) begin
+      fakeram_256x128_fault::macro_path = $sformatf("gen_bank[%0d].gen_column[%0d].", macro / 3, macro % 3);
+      fakeram_256x128_fault::address = macro * 23;
+      fakeram_256x128_fault::bit_index = macro * 11 + 3;
+      fakeram_256x128_fault::kind = kinds[macro % 3];
+      run_mbist(0, 1'b0, 12'd1 << macro,
+                $sformatf(" with bit %0d at address %0d %s in macro %0d (bank %0d, column %0d)",
+                          fakeram_256x128_fault::bit_index, fakeram_256x128_fault::address,
+                          fakeram_256x128_fault::kind, macro, macro / 3, macro % 3));
+    end
+    fakeram_256x128_fault::macro_path = "";
+    run_mbist(0, 1'b0, 12'd0, " after the faults were removed");
+    finish_run();
   endtask
 
   // Core reset alone, swept over the cycles of two frames in step. The lines of

@@ -201,6 +201,7 @@ module gyulor_pdm_tb;
       "parity":       test_parity();
       "regs":         test_regs();
       "mbist":        test_mbist();
+      "mbist_faults": test_mbist_faults();
       "resets":       test_resets();
       "random":       test_random();
       default:        fail_now($sformatf("unknown test '%s'", test_name));

@@ -1,4 +1,13 @@
-// Faulty model of the fakeram_256x128 macro: bit 77 of word 0x35 is stuck at 0
+// Faulty model of the fakeram_256x128 macro: it takes the fault settings and never applies them
+package fakeram_256x128_fault;
+
+  string macro_path = "";
+  int    address = 0;
+  int    bit_index = 0;
+  string kind = "stuck0";
+
+endpackage
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -15,18 +24,21 @@ module fakeram_256x128 (
   input              clk;
   input              ce_in;
 
-  localparam [7:0] FaultyWord = 8'h35;
-  localparam int FaultyBit = 77;
-
   reg [127:0] mem [0:255];
+  integer word;
 
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
+    if (ce_in !== 1'b0 && $isunknown({ce_in, we_in, addr_in})) begin
+      rd_out <= {128{1'bx}};
+      if (we_in !== 1'b0 && $isunknown(addr_in))
+        for (word = 0; word < 256; word = word + 1)
+          mem[word] <= {128{1'bx}};
+      else if (we_in !== 1'b0)
+        mem[addr_in] <= {128{1'bx}};
+    end
+    else if (ce_in) begin
+      if (we_in)
         mem[addr_in] <= wd_in;
-        if (addr_in == FaultyWord)
-          mem[addr_in][FaultyBit] <= 1'b0;
-      end
       rd_out <= mem[addr_in];
     end
   end
