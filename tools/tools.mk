@@ -32,3 +32,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 SIM_FOUR_STATE = poppy sim --threads 1 --build-threads $(CHECK_THREADS)
 SIM_TOP = --top
 SIM_INCLUDE = -I
+
+# Activity of a simulation as SAIF: the file, the instance that it covers, and its start in
+# simulator ticks (the testbench's precision). It ends with the run.
+SIM_ACTIVITY = --activity
+SIM_ACTIVITY_SCOPE = --activity-scope
+SIM_ACTIVITY_FROM = --activity-from
