@@ -487,6 +487,97 @@ check-flat-timing-bad:
 	  > $(CHECKS)/flat_timing_bad.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/flat_timing_bad.txt,MISS 2 modules,flat timing of a two-level netlist)
 
+# Power-virus workload. The generator writes the stimulus, which must equal the committed case. A
+# run on the RTL checks it and finds the window from the first input beat to the last output beat,
+# and a run on the netlist writes the activity of that window and ends with it. The testbench reads
+# its workload from tests/cases/workload under the folder that it runs in, so each case has its own.
+POWER_VIRUS := build/power_virus
+POWER_CASE ?= workload
+POWER_OTHER := scene
+POWER_SCOPE := gyulor_pdm_tb.dut
+POWER_PROBE := tests/activity_probe.sv
+POWER_TIMEOUT := timeout 14400
+POWER_FROM ?= first_input
+EDGE_DIRECTIONS := $(shell sed -n 's/^ *parameter int EDGE_DIRECTIONS = \([0-9]*\).*/\1/p' rtl/gyulor_pdm.sv)
+BENCH_FILES := $(wildcard tb/*.sv tb/*.svh)
+
+# Workload run of case $(1) on sources $(2) with plusargs $(3), in the case's folder, into log $(4)
+power_run = outputs=$$(printf '%d' 0x$$(sed -n 9p $(POWER_VIRUS)/$(1)/tests/cases/workload/cfg.hex)) && \
+  ( cd $(POWER_VIRUS)/$(1) && $(POWER_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) $(CURDIR)/tb \
+    $(CURDIR)/tb/gyulor_pdm_tb.sv $(abspath $(2) $(POWER_PROBE)) +test=workload +period_ns=$(CORE_PERIOD_NS) \
+    +activity_outputs=$$outputs $(3) ) > $(POWER_VIRUS)/$(1)/$(4) 2>&1
+
+# Netlist run of case $(1): activity from a quarter period before the edge of the first input beat,
+# or of the first output beat with POWER_FROM=first_output
+power_netlist_run = test -f $(CHECK_NETLIST) || { echo "power virus: CANNOT RUN: no $(CHECK_NETLIST)"; exit 2; }; \
+  rm -f $(POWER_VIRUS)/$(1)/activity.saif $(POWER_VIRUS)/$(1)/trace.txt; \
+  start=$$(python3 scripts/power_virus.py start --trace $(POWER_VIRUS)/$(1)/rtl_trace.txt --edge $(POWER_FROM)) || exit 2; \
+  echo "power virus $(1): netlist run on $(CHECK_NETLIST), activity from $$start ps"; begin=$$(date +%s); \
+  $(call power_run,$(1),$(CELL_MODELS) $(MACRO_MODEL) $(CHECK_NETLIST),+activity_trace=trace.txt +activity_stop \
+    $(SIM_ACTIVITY) activity.saif $(SIM_ACTIVITY_SCOPE) $(POWER_SCOPE) $(SIM_ACTIVITY_FROM) $$start,netlist.log) || \
+  { tail -5 $(POWER_VIRUS)/$(1)/netlist.log; rm -f $(POWER_VIRUS)/$(1)/activity.saif; \
+    echo "power virus $(1): CANNOT RUN: the netlist run stopped"; exit 2; }; \
+  echo "power virus $(1): netlist run $$(( $$(date +%s) - begin )) s" | tee $(POWER_VIRUS)/$(1)/netlist_time.txt
+
+.PHONY: power-virus check-power-virus check-power-virus-bad power-virus-compare
+.PRECIOUS: $(POWER_VIRUS)/%/tests/cases/workload/cfg.hex $(POWER_VIRUS)/%/rtl_trace.txt
+
+power-virus: $(POWER_VIRUS)/$(POWER_CASE)/rtl_trace.txt $(CELL_MODELS)
+	@$(call power_netlist_run,$(POWER_CASE))
+	@ls -l $(POWER_VIRUS)/$(POWER_CASE)/activity.saif
+
+$(POWER_VIRUS)/%/tests/cases/workload/cfg.hex: model/gen_cases.py model/gpdm_model.py
+	@rm -rf $(POWER_VIRUS)/$*/tests && mkdir -p $(POWER_VIRUS)/$*/tests/cases
+	python3 model/gen_cases.py --edge-directions $(EDGE_DIRECTIONS) --case $* --out $(POWER_VIRUS)/$*/tests/cases
+	@if [ "$*" != workload ]; then ln -s $* $(POWER_VIRUS)/$*/tests/cases/workload; fi
+	@for file in cfg.hex in.hex out.hex; do cmp -s $(POWER_VIRUS)/$*/tests/cases/$*/$$file tests/cases/$*/$$file || \
+	  { echo "power virus: the generated $* case differs from tests/cases/$*/$$file"; exit 1; }; done
+
+$(POWER_VIRUS)/%/rtl_trace.txt: $(POWER_VIRUS)/%/tests/cases/workload/cfg.hex $(RTL) $(BENCH_FILES) $(POWER_PROBE) $(CELL_MODELS)
+	@rm -f $@
+	@$(call power_run,$*,$(RTL) $(MACRO_MODEL) $(CELL_MODELS),+activity_trace=rtl_trace.txt,rtl.log); status=$$?; \
+	  $(call verdict,power virus $* on the RTL,$(POWER_VIRUS)/$*/rtl.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)) || \
+	  { rm -f $@; exit 1; }
+
+# The other case's activity is made once, for the bad case and the comparison
+$(POWER_VIRUS)/$(POWER_OTHER)/activity.saif: $(POWER_VIRUS)/$(POWER_OTHER)/rtl_trace.txt $(CELL_MODELS)
+	@$(call power_netlist_run,$(POWER_OTHER))
+
+# Measurement: window register toggles and macro accesses from the netlist run, and the power by
+# unit from the timer at the typical corner with that activity. It needs the activity of the run.
+# The timer finds a SAIF instance only where dots and dollar signs in its name stand unescaped, so
+# its copy of the activity has those two escapes taken out.
+POWER_LIBS := $(call corner_libs,TT)
+power_check = { test -f $(POWER_VIRUS)/$(1)/activity.saif -a -f $(POWER_VIRUS)/$(1)/trace.txt || \
+    { echo "power virus $(1): CANNOT RUN: no activity in $(POWER_VIRUS)/$(1), see make power-virus"; exit 2; }; } && \
+  { test -f $(CHECK_SPEF) || { echo "power virus $(1): CANNOT RUN: no $(CHECK_SPEF)"; exit 2; }; } && \
+  mkdir -p $(POWER_VIRUS)/$(1)/power && \
+  sed -e 's/\\\././g' -e 's/\\\$$/$$/g' $(POWER_VIRUS)/$(1)/activity.saif > $(POWER_VIRUS)/$(1)/power/activity.saif && \
+  { POWER_OUT=$(POWER_VIRUS)/$(1)/power POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(POWER_LIBS)" \
+    POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=constraints/func.sdc POWER_SPEF=$(CHECK_SPEF) \
+    POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_SAIF=$(POWER_VIRUS)/$(1)/power/activity.saif \
+    $(POWER_TIMEOUT) $(TIMER) scripts/power_virus.tcl > $(POWER_VIRUS)/$(1)/power.log 2>&1 || \
+    { tail -5 $(POWER_VIRUS)/$(1)/power.log; echo "power virus $(1): CANNOT RUN: the power session failed"; exit 2; }; } && \
+  python3 scripts/power_virus.py measure --name $(1) --saif $(POWER_VIRUS)/$(1)/activity.saif --scope $(POWER_SCOPE) \
+    --trace $(POWER_VIRUS)/$(1)/trace.txt --rtl-trace $(POWER_VIRUS)/$(1)/rtl_trace.txt --edge $(POWER_FROM) \
+    --log $(POWER_VIRUS)/$(1)/netlist.log --config $(POWER_VIRUS)/$(1)/tests/cases/workload/cfg.hex \
+    --netlist $(CHECK_NETLIST) --power $(POWER_VIRUS)/$(1)/power/power_instances.txt \
+    --annotation $(POWER_VIRUS)/$(1)/power/annotation.txt \
+    --figures $(POWER_VIRUS)/$(1)/figures.json
+
+check-power-virus:
+	@$(call power_check,$(POWER_CASE))
+
+# The natural scene toggles its upper pixel bits seldom, so the measurement must reject it
+check-power-virus-bad: $(POWER_VIRUS)/$(POWER_OTHER)/activity.saif
+	@( $(call power_check,$(POWER_OTHER)) ) > $(POWER_VIRUS)/$(POWER_OTHER)/result.txt 2>&1; \
+	  $(call expect_rejection,$(POWER_VIRUS)/$(POWER_OTHER)/result.txt,MISS [0-9]+ window register bits,power virus measurement of a natural scene)
+
+# The virus must draw more than the natural scene, both measured
+power-virus-compare:
+	@python3 scripts/power_virus.py compare --virus $(POWER_VIRUS)/$(POWER_CASE)/figures.json \
+	  --other $(POWER_VIRUS)/$(POWER_OTHER)/figures.json
+
 # Sign-off: every stage to GDS, the hand-off views, the sign-off command's whole run and the
 # project's own checks. Misses stand in signoff/pending.
 .PHONY: signoff

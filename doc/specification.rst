@@ -551,3 +551,190 @@ Scan. The flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location after the first global placement into 16 chains: 15 of
 about 840 ``core_clk`` flip-flops and one of the 143 ``lite_clk`` flip-flops.
 The kit's scan flip-flop has only an inverted output, so each stage inverts.
+
+Power-virus workload
+--------------------
+
+The power virus is the stimulus that the block's power and IR-drop figures
+rest on. It is one frame of 16 lines of 4,096 pixels in which every pixel is an
+independent, uniformly distributed 12-bit value, so that every bit of every
+window sample changes with a probability of one half from one column pair to
+the next. The case generator makes it as the case ``workload``
+(``noise_frame`` with the seed ``gyulor-pdm:workload``), and the testbench's
+run ``test=workload`` drives it: one beat in every cycle from the end of reset
+and ``m_axis_tready`` held high. The registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - ``WIDTH``, ``HEIGHT``
+     - 4,096, 16
+   * - ``BORDER``
+     - 0 (mirror)
+   * - ``FLAT_THRESHOLD``
+     - 64
+   * - ``DOLP_THRESHOLD``
+     - 0
+   * - ``FLUSH_TIMEOUT``
+     - 4,096
+
+The run window goes from the clock edge that takes the first input beat to
+the edge that takes the last output beat. It holds the 32,768 input beats, the
+6,146 flush beats and the pipeline ahead of the line buffer and behind it. The
+workload is a power virus when, in the simulation of the final netlist:
+
+* every window register bit (``u_window.window_q``) toggles in at least 0.25
+  of the window's cycles, which is half of what uniform noise gives, and
+* a macro is accessed (``ce_in`` high at a clock edge) in every cycle from the
+  first access to the last and in at least 99.8% of the window's cycles.
+
+It must also draw more than the case ``scene``, a natural frame of the same
+size: slanted edges between a dozen surfaces (wall, glass, a shaded cylinder,
+fabric with fine texture, sky, asphalt) under smooth light, with a degree and
+angle of polarization that follow each surface, and a little sensor noise.
+
+Synthesis keeps 636 of the 672 window bits. The samples at row 0 column 7, row
+6 column 0 and row 6 column 7 feed no result, so they have no register.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Run r07 measured the workload on the r05 final netlist. The window has 38,952
+cycles. A macro is accessed in 38,914 of them (99.90%), always the three macros
+of one bank, and there is no gap between the first and the last access. The
+line starts cost nothing, because the word pointer runs on without a pause. The
+38 cycles without an access are the first 2, while the first beat passes the
+input register and queue, and the last 36, while the last flush beat's pair
+passes the pipeline to the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (toggles per cycle)
+     - whole window
+     - from the first output beat
+   * - window register bits
+     - 636
+     - 636
+   * - lowest bit (``window_q[199]``)
+     - 0.414
+     - 0.492
+   * - mean
+     - 0.442
+     - 0.500
+   * - highest
+     - 0.509
+     - 0.509
+   * - bits that never toggle
+     - none
+     - none
+
+The window registers are unknown and still for the first 6,150 cycles (15.8%
+of the window). The lines above the frame's first rows are read from macros
+that hold no data yet, and no output uses them. A block that runs frame after
+frame keeps toggling there, so the second column, measured from the first
+output beat (32,768 cycles), is the steady state of a stream.
+
+The power is our own estimate, not the sign-off's: the timer at the typical
+corner (TT, 0.7 V) on the final netlist with its extracted SPEF and the
+activity of every pin from the simulation, summed by instance name. The macros
+have no characterized power and count 1.5 mW each. The simulated clock period
+is 910 ps (see below), so the figures are about 0.1% below those at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - mW, whole window
+     - mW, from the first output beat
+   * - ``u_window``
+     - 7,642
+     - 5.82
+     - 6.32
+   * - ``u_guide``
+     - 6,121
+     - 5.85
+     - 6.53
+   * - ``u_gradient``
+     - 8,682
+     - 7.21
+     - 8.13
+   * - ``u_interpolator``
+     - 1,734
+     - 1.26
+     - 1.41
+   * - ``u_stokes``
+     - 407
+     - 0.34
+     - 0.38
+   * - ``u_polarization``
+     - 13,214
+     - 11.62
+     - 12.78
+   * - ``u_line_buffer``
+     - 4,802
+     - 2.99
+     - 3.18
+   * - ``u_axis_in``
+     - 320
+     - 0.17
+     - 0.17
+   * - ``u_axis_out``
+     - 1,911
+     - 0.59
+     - 0.70
+   * - ``u_regfile``, ``u_mbist``, reset synchronizers
+     - 720
+     - 0.15
+     - 0.15
+   * - SRAM wrappers (``gen_bank``)
+     - 2,581
+     - 0.16
+     - 0.16
+   * - clock tree buffers
+     - 422
+     - 7.24
+     - 7.26
+   * - top (repair and port buffers, glue)
+     - 8,132
+     - 4.58
+     - 5.18
+   * - macros, 12 at 1.5 mW
+     - 12
+     - 18.00
+     - 18.00
+   * - total
+     - 56,700
+     - 65.97
+     - 70.34
+
+The cells draw 47.97 mW over the whole window. The sign-off's own power check
+of r05, over the same window, gave 48.5 mW for the cells. The natural scene
+draws 58.56 mW over its window, so the virus draws 1.13 times as much. Its
+lowest window bit toggles in 0.024 of the cycles, and 206 bits fall below 0.25.
+
+Rerunning the workload
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-virus`` writes the stimulus from the case generator (it must equal
+``tests/cases/workload``), runs it on the RTL, where it must pass, and then on
+the netlist that ``CHECK_NETLIST`` names (by default the flow's
+``final.v``). The activity of the window lands in
+``build/power_virus/workload/activity.saif``: SAIF 2.0 for the instance
+``gyulor_pdm_tb/dut``, in ps. ``make check-power-virus`` (with ``CHECK_SPEF``
+for the parasitics) measures the toggles, the accesses and the power by unit,
+prints them and fails where a rule above is missed. ``make
+check-power-virus-bad`` runs the same measurement on the natural scene, which
+it must reject. ``make power-virus-compare`` compares the two after both have
+been measured. ``POWER_FROM=first_output`` (with another ``POWER_VIRUS``
+folder) starts the activity at the first output beat instead.
+
+The clock is ``core_clk`` at 909 ps. The testbench's half period of 454.5 ps
+is rounded to 455 ps at its 1 ps precision, so the simulated cycle is 910 ps
+and the window lasts 35,446 ns. Rates per cycle carry over unchanged, and rates
+per second scale by 910 / 909 to the 1.1 GHz clock. ``lite_clk`` runs at half
+the core clock, and the register port is idle in the window. The netlist run
+takes about 14 minutes and the measurement about 5.

@@ -2,6 +2,7 @@
 """Generates the testbench's frame and stream cases from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import shutil
@@ -83,6 +84,65 @@ def textured_frame(rng, width, height, regions=6, noise=60):
 
 def noise_frame(rng, width, height):
     return [[rng.getrandbits(12) for _ in range(width)] for _ in range(height)]
+
+
+SURFACES = ("wall", "glass", "cylinder", "fabric", "sky", "asphalt")
+
+
+def scene_surface(rng, kind, left, right):
+    """Reflectance, texture and polarization of one surface between two columns."""
+    span = right - left
+    if kind == "wall":
+        albedo, degree = rng.uniform(0.45, 0.75), rng.uniform(0.0, 0.04)
+        return lambda r, c: (albedo * (1 + 0.03 * math.sin(c * 0.9 + r * 1.7)), degree, 0.0)
+    if kind == "glass":
+        albedo, degree, angle = rng.uniform(0.25, 0.4), rng.uniform(0.35, 0.6), rng.uniform(-0.2, 0.2)
+        return lambda r, c: (albedo, degree, angle)
+    if kind == "cylinder":
+        albedo = rng.uniform(0.5, 0.8)
+
+        def cylinder(r, c):
+            x = 2 * (c - left) / span - 1
+            shade = math.sqrt(max(0.0, 1 - x * x))
+            return albedo * (0.25 + 0.75 * shade), 0.45 * x * x, math.pi / 2
+        return cylinder
+    if kind == "fabric":
+        albedo, period = rng.uniform(0.3, 0.6), rng.uniform(5, 14)
+        return lambda r, c: (albedo * (1 + 0.12 * math.sin(2 * math.pi * (c + 0.5 * r) / period)), 0.05, 0.3)
+    if kind == "sky":
+        turn = rng.uniform(-math.pi, math.pi)
+        return lambda r, c: (0.9, 0.3 + 0.1 * math.sin(c / span * math.pi), turn + c / 900.0)
+    albedo = rng.uniform(0.12, 0.22)
+    grains = [rng.uniform(-0.15, 0.15) for _ in range(61)]
+    return lambda r, c: (albedo * (1 + grains[(7 * r + 13 * c) % 61]), 0.1, 0.0)
+
+
+def scene_frame(rng, width, height):
+    """Strip of a daylight scene: surfaces under smooth light, slanted edges between them,
+    fine texture, polarization that follows each surface and a little sensor noise."""
+    edges = sorted(rng.sample(range(64, width - 64), 11))
+    bounds = [0] + edges + [width]
+    surfaces = [scene_surface(rng, rng.choice(SURFACES), left, right) for left, right in zip(bounds, bounds[1:])]
+    slants = [rng.uniform(-1.5, 1.5) for _ in edges]
+    phase = rng.uniform(0, 2 * math.pi)
+
+    frame = []
+    for r in range(height):
+        line = []
+        shifted = [edge + round(slant * r) for edge, slant in zip(edges, slants)]
+        index = 0
+        for c in range(width):
+            while index < len(shifted) and c >= shifted[index]:
+                index += 1
+            albedo, degree, angle = surfaces[index](r, c)
+            light = 0.7 + 0.25 * math.cos(2 * math.pi * c / width + phase) - 0.01 * r
+            s0 = 8190 * albedo * light
+            s1 = s0 * degree * math.cos(2 * angle)
+            s2 = s0 * degree * math.sin(2 * angle)
+            value = pixel_from_stokes(r, c, int(s0), int(s1), int(s2))
+            line.append(model.clamp(value + round(rng.gauss(0, 3)), 0, model.PIXEL_MAX))
+        frame.append(line)
+    return frame
 
 
 def border_frame(rng, width, height):
@@ -169,6 +229,9 @@ def build_cases():
 
     rng = rng_for("workload")
     cases["workload"] = clean_case(noise_frame(rng, 4096, 16), registers(4096, 16))
+
+    # Natural scene of the workload's size, against which the power virus is compared
+    cases["scene"] = clean_case(scene_frame(rng_for("scene"), 4096, 16), registers(4096, 16))
 
     for width, height in ((16, 4), (20, 5), (24, 6), (28, 7)):
         name = f"w{width}_h{height}"
@@ -297,13 +360,20 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Gyulor-PDM testbench cases")
     parser.add_argument("--edge-directions", type=int, default=4)
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--case", action="append", help="write only this case (repeatable)")
     args = parser.parse_args(argv)
     if not 2 <= args.edge_directions <= 8:
         parser.error("--edge-directions must be 2 to 8")
 
     start = time.time()
     cases = build_cases()
-    remove_stale_cases(args.out, set(cases))
+    if args.case:
+        unknown = sorted(set(args.case) - set(cases))
+        if unknown:
+            parser.error("no such case: " + ", ".join(unknown))
+        cases = {name: case for name, case in cases.items() if name in args.case}
+    else:
+        remove_stale_cases(args.out, set(cases))
     os.makedirs(args.out, exist_ok=True)
 
     for name, case in cases.items():
