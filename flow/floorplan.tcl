@@ -35,26 +35,34 @@ set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 
 # The core is the L inset by the margin. Its area for a box width w is
-# (w - 2m)(1.5w - 2m) + (w/2 - 2m) 1.5w, solved for the starting utilization.
+# (w - 2m)(1.5w - 2m) + (w/2 - 2m) 1.5w.
 proc core_area {w m} { expr {($w - 2*$m) * (1.5*$w - 2*$m) + ($w/2.0 - 2*$m) * 1.5*$w} }
-set width 20.0
-while {($cell_area + $macro_area) / [core_area $width $margin] > $utilization} {
-  set width [expr {$width + 0.01}]
-}
-set width_for_utilization $width
+
+# Outline
+# The width was solved once, at RTL freeze, for the frozen netlist at the starting utilization
+# (52%), and is held from then on, so that a change of synthesis settings cannot move the die.
+set width 149.58
 
 # Two rows of six macros, each with its pin channel on the west side (rounded up to whole sites),
 # and 2 um at the east end for the halo
 set width_for_macros [expr {2*$margin + 6*($channel + $site_width + $macro_width) + 2.0}]
-set width [expr {max($width_for_utilization, $width_for_macros)}]
+if {$width < $width_for_macros} {
+  error "the macro array needs a box width of [format %.2f $width_for_macros] um"
+}
+set starting_utilization [expr {($cell_area + $macro_area) / [core_area $width $margin]}]
+if {$starting_utilization > 0.56} {
+  error "the netlist fills [format %.1f [expr {100 * $starting_utilization}]]% of the fixed outline, against 52% at RTL freeze"
+}
 
 # W/2 must fall on the site grid and 1.5 W on the row grid
-set width [snap_up $width 0.54]
+if {abs($width / 0.54 - round($width / 0.54)) > 1e-6} {
+  error "box width $width um is not a multiple of 0.54 um"
+}
 set height [expr {3*$width}]
 set half [expr {$width/2}]
 set waist [expr {1.5*$width}]
 puts "Floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "Floorplan: width [format %.2f $width_for_utilization] for utilization, [format %.2f $width_for_macros] for macros, chosen [format %.2f $width] x [format %.2f $height]"
+puts "Floorplan: box [format %.2f $width] x [format %.2f $height] um (fixed), [format %.2f $width_for_macros] wide for macros, utilization [format %.4f $starting_utilization]"
 
 # L outline with the northwest quarter cut out
 set die [list 0 0  $width 0  $width $height  $half $height  $half $waist  0 $waist]

@@ -84,3 +84,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 2000
+
+# Outline, fixed at RTL freeze: the frozen netlist at the 52% starting utilization gives
+# an L whose bounding box is 149.58 x 448.74 um (67,122.5 um2), northwest quarter cut out.
+[[goal]]
+figure = "die_area_um2"
+max = 67125
