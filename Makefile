@@ -40,6 +40,22 @@ export FLOW_RESULTS := $(RESULTS)
 
 .PHONY: ci model-test sram-wrapper-test function-checks early-check synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
 
+# The macro's view for the sign-off command. The kit's fakeram Liberty carries placeholder energy
+# tables and leakage, not a characterization, and the specification counts 1.5 mW for each macro
+# in their place. This copy drops the internal power groups and the leakage and leaves the timing
+# as it is; the sign-off adds the 1.5 mW.
+MACRO_POWER_VIEW := build/macro/fakeram_256x128.lib
+$(MACRO_POWER_VIEW): $(LIB_DIR)/fakeram_256x128.lib
+	@mkdir -p $(@D)
+	@awk '/^ *internal_power *\( *\) *\{/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	  /^ *cell_leakage_power *:/ { sub(/:.*/, ": 0;"); removed++ } { print } \
+	  END { if (!removed) exit 1 }' $< > $@.new
+	@test $$(grep -c 'internal_power' $<) -gt 0 && ! grep -q 'internal_power\|_power(' $@.new && \
+	  test $$(grep -c 'timing()' $<) -eq $$(grep -c 'timing()' $@.new) || \
+	  { echo "macro power view: the copy of $< is not the timing without power"; rm -f $@.new; exit 2; }
+	@mv $@.new $@
+
 # Landing checks: the model, the macro model, the sign-off command's function checks, the
 # flow through global placement with equivalence, the early sign-off of that layout, and
 # the floorplan check with its bad case
@@ -55,10 +71,10 @@ model-test:
 sram-wrapper-test:
 	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" tests/run_sram_wrapper.sh
 
-function-checks:
+function-checks: $(MACRO_POWER_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-early-check: global
+early-check: global $(MACRO_POWER_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/global_place.def --out $(SIGNOFF_OUT)/early
 
 synth: $(RESULTS)/synth.v
@@ -220,7 +236,7 @@ $(VIEW_FILES) &: $(STAMPS)/views.hash
 	$(call view_session,FF,model,$(VIEWS)/$(TOP)_FF.sdc)
 
 # What the sign-off configuration's [files] name: the synthesized netlist, the final DEF and its GDS
-signoff-layout: $(RESULTS)/synth.v $(RESULTS)/final.def $(RESULTS)/final.gds
+signoff-layout: $(RESULTS)/synth.v $(RESULTS)/final.def $(RESULTS)/final.gds $(MACRO_POWER_VIEW)
 	@ls -l $^
 
 # Supply sources at the bumps, as the [power] table of the sign-off configuration
