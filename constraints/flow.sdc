@@ -25,6 +25,21 @@ set_input_delay {*}$lite_outside 0 [get_ports lite_rst_n]
 # bypass paths that it selects stay timed.
 set_false_path -from [get_ports test_mode]
 
+# Register port inputs in scan shift
+# In scan shift one tester clock drives both trees, and the tester's strobe
+# counts from the mean arrival over all flip-flops, which the core_clk tree
+# dominates. The lite_clk flops arrive later than that at the fast corner,
+# because their tree is padded to the core tree at the slow one, so every
+# input that they capture (the register port and scan chain 15) also has its
+# hold timed from the core_clk mean arrival, as in shift. The 20 ps of minimum
+# delay take back the pin-to-pin skew that the core-to-lite hold uncertainty
+# carries, since in shift both pins carry the same clock.
+set lite_captured_inputs [get_ports {
+  s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+  s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready test_scan_in[15]
+}]
+set_input_delay {*}$core_outside -min 20 -add_delay $lite_captured_inputs
+
 # Scan enable
 # The pin switches only in scan shift, at 10 ns, and is held at 0 in the
 # functional modes. Its setup paths get the shift budget (10 ns less the

@@ -14,6 +14,19 @@ foreach port [all_inputs -no_clocks] {
     insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_L -buffer_name port_buffer -net_name port_buffer
   }
 }
+
+# Repair may resize a port buffer but must never remove or bypass it, so the net between each
+# port and its buffer is kept as it is through every later step
+set kept 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "Port buffers: $kept port nets kept"
 detailed_placement
 
 # Clock wires are estimated on M5, where the trunks run, rather than at the platform's average
