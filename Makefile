@@ -167,10 +167,11 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FLOW_FAST_LIBS := $(FAST_LIBS)
 LATE_SCRIPTS := flow/setup.tcl flow/corners.tcl
 
-.PHONY: cts route final gds final-image views signoff-layout power-sources ir-map
+.PHONY: cts route eco final gds final-image views signoff-layout power-sources ir-map
 
 cts: $(RESULTS)/cts.odb
 route: $(RESULTS)/route.odb
+eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/final.odb $(RESULTS)/final.gds $(RESULTS)/final.png
 gds: $(RESULTS)/final.gds
 final-image: $(RESULTS)/final.png
@@ -189,13 +190,23 @@ $(STAMPS)/route.hash: $(RESULTS)/cts.odb FORCE
 $(RESULTS)/route.odb $(RESULTS)/route.def &: $(STAMPS)/route.hash
 	$(call run,route,FLOW_DB_IN=$(RESULTS)/cts.odb FLOW_REPORTS=$(REPORTS)/route $(LAYOUT) flow/route.tcl)
 
+# ECO on the routed design: what the routed repair left (a port without its buffer, a slack
+# miss) is mended, and the changed nets are routed
+ECO_RESULTS := $(addprefix $(RESULTS)/,eco.odb eco.def eco.v eco_physical.v eco.spef)
+ECO_SCRIPTS := flow/eco.tcl flow/finish_steps.tcl
+$(STAMPS)/eco.hash: $(RESULTS)/route.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) $(ECO_SCRIPTS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(ECO_RESULTS) &: $(STAMPS)/eco.hash
+	$(call run,eco,FLOW_DB_IN=$(RESULTS)/route.odb FLOW_REPORTS=$(REPORTS)/eco FLOW_ECO_STEM=eco $(LAYOUT) flow/eco.tcl)
+
 # Final checks, database, DEF, netlists and parasitics
 FINAL_RESULTS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_physical.v final.spef)
-$(STAMPS)/final.hash: $(RESULTS)/route.odb FORCE
-	$(call stamp,$< $(LATE_SCRIPTS) flow/finish.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+$(STAMPS)/final.hash: $(RESULTS)/eco.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) flow/finish.tcl flow/finish_steps.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
 
 $(FINAL_RESULTS) &: $(STAMPS)/final.hash
-	$(call run,final,FLOW_DB_IN=$(RESULTS)/route.odb FLOW_REPORTS=$(REPORTS)/final $(LAYOUT) flow/finish.tcl)
+	$(call run,final,FLOW_DB_IN=$(RESULTS)/eco.odb FLOW_REPORTS=$(REPORTS)/final $(LAYOUT) flow/finish.tcl)
 
 # GDS of the final DEF with the cells' layouts. The kit's fakeram has no layout, so it stays an
 # empty cell that the decks take as a black box of its LEF pins.
