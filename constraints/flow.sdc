@@ -29,14 +29,16 @@ set_false_path -from [get_ports test_mode]
 # In scan shift one tester clock drives both trees, and the tester's strobe
 # counts from the mean arrival over all flip-flops, which the core_clk tree
 # dominates. The lite_clk flops arrive later than that at the fast corner,
-# because their tree is padded to the core tree at the slow one, so every
-# input that they capture (the register port and scan chain 15) also has its
-# hold timed from the core_clk mean arrival, as in shift. The 20 ps of minimum
-# delay take back the pin-to-pin skew that the core-to-lite hold uncertainty
-# carries, since in shift both pins carry the same clock.
+# because their tree is padded to the core tree at the slow one. So every
+# input that they capture (the register port, lite_rst_n through the test
+# bypass and scan chain 15) also has its hold timed from the core_clk mean
+# arrival, as in shift. The 20 ps of minimum delay take back the pin-to-pin
+# skew that the core-to-lite hold uncertainty carries, since in shift both
+# pins carry the same clock.
 set lite_captured_inputs [get_ports {
   s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
-  s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready test_scan_in[15]
+  s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready lite_rst_n
+  test_scan_in[15]
 }]
 set_input_delay {*}$core_outside -min 20 -add_delay $lite_captured_inputs
 
