@@ -12,9 +12,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
+
+# The M7 and M9 offsets put a pair of each just inside the notch's vertical edge (x = W/2 + 2.16),
+# so that the upper leg has M7 from its west edge on, and both nets have an M9 strap wholly under
+# the inside half of each bump pad at x = 75 um, which the notch cuts
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 11.04
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.76
 
 # Vias. V6 and V8 arrays get a wider cut pitch: at the default one the V6 cuts stand closer than
 # the 45 nm that the kit's rules ask, and the V8 arrays break the GDS merge.

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Supply source points of the bumps, from the M8 and M9 straps of a routed DEF.
+"""Supply source points of the bumps, from the M9 straps of a routed DEF.
 
 Bumps stand at a 50 um pitch from (25, 25) um, VDD and VSS in a checkerboard. Each bump whose
-centre lies over the block feeds the M9 straps of its net that cross its 16 by 16 um pad, and the
-points where those straps cross the net's M8 straps inside the pad are its sources. A strap that
-crosses no M8 strap of its net inside the pad (at the notch) is fed at the height of the pad's
-centre, and one that the pad's edge cuts on its part under the pad. The result is printed as the [power] table of the sign-off configuration.
+centre lies over the block feeds the M9 straps of its net that cross its 16 by 16 um pad, along all
+of their length under the pad, since the pad lands on every M9 shape beneath it. The sign-off takes
+each point as a box of one strap width, so the points tile each strap's part under the pad at that
+pitch. Where the pad's edge or the die's cuts a strap, only the part under the pad inside the die
+counts. The result is printed as the [power] table of the sign-off configuration.
 """
+
 
 import argparse
 import re
@@ -83,22 +85,23 @@ def bumps(outline, first_net):
     return found
 
 
-def sources(straps, bump):
-    """Points of the net's vertical M9 straps under the bump's pad, at their M8 crossings."""
+def sources(straps, bump, outline):
+    """Points along the net's vertical M9 straps under the bump's pad, one strap width apart."""
     net, x, y = bump
     left, bottom, right, top = x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2
     points = []
     for m9 in straps.get(net, {}).get("M9", []):
-        if m9[2] <= left or m9[0] >= right or m9[3] <= bottom or m9[1] >= top:
+        width = m9[2] - m9[0]
+        centre_x = (m9[0] + m9[2]) / 2
+        # Only a strap wholly under the pad across its width lands on it
+        if m9[0] < left or m9[2] > right:
             continue
-        # A strap that the pad's edge cuts is fed on its part under the pad
-        centre_x = min(max((m9[0] + m9[2]) / 2, left), right)
-        crossings = []
-        for m8 in straps.get(net, {}).get("M8", []):
-            centre_y = (m8[1] + m8[3]) / 2
-            if bottom <= centre_y <= top and m8[0] <= centre_x <= m8[2] and m9[1] <= centre_y <= m9[3]:
-                crossings.append((centre_x, centre_y))
-        points += crossings or [(centre_x, min(max(y, m9[1] + 0.8), m9[3] - 0.8))]
+        low, high = max(m9[1], bottom), min(m9[3], top)
+        count = int((high - low) / width + 1e-9)
+        for index in range(count):
+            point = (centre_x, low + width * (index + 0.5))
+            if inside(point, outline):
+                points.append(point)
     return sorted(set(points))
 
 
@@ -113,18 +116,18 @@ def main():
 
     outline, straps = read_def(arguments.def_file)
     for net in ("VDD", "VSS"):
-        if not straps.get(net, {}).get("M9") or not straps.get(net, {}).get("M8"):
-            sys.exit(f"{arguments.def_file}: {net} has no M8 or M9 straps")
+        if not straps.get(net, {}).get("M9"):
+            sys.exit(f"{arguments.def_file}: {net} has no M9 straps")
 
     points = {"VDD": [], "VSS": []}
     for bump in bumps(outline, arguments.first):
-        found = sources(straps, bump)
+        found = sources(straps, bump, outline)
         if not found:
-            sys.exit(f"the {bump[0]} bump at ({bump[1]:g}, {bump[2]:g}) um has no strap crossing under its pad")
+            sys.exit(f"the {bump[0]} bump at ({bump[1]:g}, {bump[2]:g}) um has no strap of its net under its pad")
         points[bump[0]].append((bump, found))
 
     print(f"# Bumps at a {PITCH:g} um pitch from ({FIRST:g}, {FIRST:g}) um, {arguments.first} at ({FIRST:g}, {FIRST:g}) um.")
-    print(f"# Each source is a crossing of the net's M9 and M8 straps under a bump's {PAD:g} um pad.")
+    print(f"# The sources of a bump tile the net's M9 straps under its {PAD:g} um pad.")
     print("[power]")
     for net, entries in points.items():
         count = sum(len(found) for _, found in entries)
