@@ -222,29 +222,70 @@ $(RESULTS)/final.gds: $(STAMPS)/gds.hash
 $(RESULTS)/final.png: $(RESULTS)/final.def flow/route_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=200 $(PICTURE) flow/route_image.tcl > $(LOGS)/final_image.log 2>&1
 
-# Hand-off views: for each corner the functional constraints without driving cells, then the
-# Liberty model from them, each in a session of its own; the LEF abstract with the slow one
-VIEWS := $(BUILD)/views
+# Hot-spot straps: a metal-only ECO on a copy of the final database, which is the hand-off database
+# that signoff/gyulor_pdm_eco.toml signs off. The block's own scripts stay as they are.
+HANDOFF := build/eco
+HANDOFF_RESULTS := $(HANDOFF)/results
+HANDOFF_FILES := $(addprefix $(HANDOFF_RESULTS)/,final.odb final.def final.v final_physical.v final.spef)
+HANDOFF_EDITS := eco/hotspot_straps.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF_RESULTS)/final.gds
+
+$(STAMPS)/handoff.hash: $(RESULTS)/final.odb FORCE
+	$(call stamp,$< $(LATE_SCRIPTS) $(ECO_SCRIPTS) $(HANDOFF_EDITS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(HANDOFF_FILES) &: $(STAMPS)/handoff.hash
+	@mkdir -p $(HANDOFF_RESULTS)
+	cp $(RESULTS)/final.odb $(HANDOFF_RESULTS)/frozen.odb
+	$(call run,handoff,FLOW_DB_IN=$(HANDOFF_RESULTS)/frozen.odb FLOW_RESULTS=$(HANDOFF_RESULTS) \
+	  FLOW_REPORTS=$(REPORTS)/handoff FLOW_ECO_STEM=final FLOW_ECO_EDITS="$(HANDOFF_EDITS)" $(LAYOUT) flow/eco.tcl)
+
+$(STAMPS)/handoff_gds.hash: $(HANDOFF_RESULTS)/final.def FORCE
+	$(call stamp,$< flow/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LEFS),$(KLAYOUT_PYTHON))
+
+$(HANDOFF_RESULTS)/final.gds: $(STAMPS)/handoff_gds.hash
+	$(call run,handoff_gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(HANDOFF_RESULTS)/final.def --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty fakeram_256x128 --out $@)
+
+# Hand-off views of the hand-off database: the SDC of each mode without driving cells, each corner's
+# Liberty model from the functional SDC in a session of its own, and the LEF abstract with the slow
+# one. The netlist, the SPEF (one serves every corner) and the GDS are copies of the database's own.
+VIEWS := $(HANDOFF)/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).sdc)
-# Corner $(1), step $(2), constraints $(3)
-view_session = $(call run,views_$(1)_$(2),FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_CORNER=$(1) \
-  FLOW_VIEW_STEP=$(2) FLOW_SDC=$(3) FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(RESULTS)/final.odb FLOW_SPEF=$(RESULTS)/final.spef \
-  FLOW_REPORTS=$(REPORTS)/views_$(1)_$(2) $(LAYOUT) flow/views.tcl)
+VIEW_MODES := func shift mbist
+VIEW_MODELS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_COPIES := $(addprefix $(VIEWS)/$(TOP).,v spef gds)
+VIEW_FILES := $(VIEW_MODELS) $(VIEW_COPIES)
+VIEW_INPUTS = FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SPEF=$(HANDOFF_RESULTS)/final.spef
+# Mode $(1)
+view_constraints = $(call run,views_$(1),FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/$(1).sdc \
+  FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$(1).sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) $(LAYOUT) flow/views.tcl)
+# Corner $(1)
+view_model = $(call run,views_$(1),FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_STEP=model \
+  FLOW_VIEW_CORNER=$(1) FLOW_SDC=$(VIEWS)/$(TOP)_func.sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) \
+  $(LAYOUT) flow/views.tcl)
 
 views: $(VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+	@ls -l $^
 
-$(STAMPS)/views.hash: $(RESULTS)/final.odb $(RESULTS)/final.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/views.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS) $(VIEW_CORNERS))
+$(STAMPS)/views.hash: $(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(LATE_SCRIPTS) flow/views.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS) $(VIEW_CORNERS) $(VIEW_MODES))
 
-$(VIEW_FILES) &: $(STAMPS)/views.hash
+$(VIEW_MODELS) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEWS)
-	$(call view_session,SS,constraints,constraints/func.sdc)
-	$(call view_session,SS,model,$(VIEWS)/$(TOP)_SS.sdc)
-	$(call view_session,TT,constraints,constraints/func.sdc)
-	$(call view_session,TT,model,$(VIEWS)/$(TOP)_TT.sdc)
-	$(call view_session,FF,constraints,constraints/func.sdc)
-	$(call view_session,FF,model,$(VIEWS)/$(TOP)_FF.sdc)
+	$(call view_constraints,func)
+	$(call view_constraints,shift)
+	$(call view_constraints,mbist)
+	$(call view_model,SS)
+	$(call view_model,TT)
+	$(call view_model,FF)
+
+$(VIEW_COPIES): $(VIEWS)/$(TOP).%: $(HANDOFF_RESULTS)/final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # What the sign-off configuration's [files] name: the synthesized netlist, the final DEF and its GDS
 signoff-layout: $(RESULTS)/synth.v $(RESULTS)/final.def $(RESULTS)/final.gds $(MACRO_POWER_VIEW)
@@ -284,14 +325,20 @@ clean-flow:
 FORCE:
 
 # Project's own sign-off checks
-# They read the final layout and netlist. CHECK_STAGE=place points them at the placed design, which
-# has no clock tree and no extracted parasitics yet. Each check exits 1 when it finds its target
-# missed and 2 when it cannot run, and each bad case passes only when its check rejects it.
+# They read the hand-off layout and netlist, which the hot-spot ECO made from the final one.
+# CHECK_STAGE=place points them at the placed design, which has no clock tree and no extracted
+# parasitics yet. Each check exits 1 when it finds its target missed and 2 when it cannot run, and
+# each bad case passes only when its check rejects it.
 CHECK_STAGE ?= final
 CHECKS := build/checks
 CHECK_THREADS ?= 3
-CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
-CHECK_DEF ?= $(RESULTS)/$(CHECK_STAGE).def
+ifeq ($(CHECK_STAGE),final)
+CHECK_RESULTS ?= build/eco/results
+else
+CHECK_RESULTS ?= $(RESULTS)
+endif
+CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
 CHECK_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CHECK_TIMEOUT := timeout 1800
@@ -299,7 +346,7 @@ CORE_PERIOD_NS := 0.909
 
 # One SPEF serves every corner. Before routing the clock check estimates wires from placement.
 ifeq ($(CHECK_STAGE),final)
-CHECK_SPEF ?= $(RESULTS)/final.spef
+CHECK_SPEF ?= $(CHECK_RESULTS)/final.spef
 else
 CHECK_SPEF ?= placement
 endif
@@ -605,11 +652,22 @@ power-virus-compare:
 	@python3 scripts/power_virus.py compare --virus $(POWER_VIRUS)/$(POWER_CASE)/figures.json \
 	  --other $(POWER_VIRUS)/$(POWER_OTHER)/figures.json
 
-# Sign-off: every stage to GDS, the hand-off views, the sign-off command's whole run and the
-# project's own checks. Misses stand in signoff/pending.
-.PHONY: signoff
-signoff: signoff-layout views
+# Sign-off: every stage to GDS, the hot-spot ECO, the hand-off views, the sign-off command's whole
+# run on the block as the flow builds it and on the hand-off database, and the project's own checks
+# on the hand-off database. Misses stand in signoff/pending.
+SIGNOFF_ECO_CONFIG := signoff/gyulor_pdm_eco.toml
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-block signoff-handoff
+signoff: signoff-layout handoff views
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
-	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) --no-print-directory signoff-block || status=1; \
+	  $(MAKE) --no-print-directory signoff-handoff || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
+
+signoff-block: signoff-layout
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)
+
+signoff-handoff: signoff-layout handoff
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco
