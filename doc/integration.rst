@@ -1,43 +1,102 @@
 Integration notes
 =================
 
-Gyulor-PDM is delivered as one hard macro with its GDS, LEF, Liberty views for
-the slow, typical and fast corners, the netlist, the SPEF and the SDC of each
-mode. This page lists what the chip around it must provide. The port list and
-the register map are in the interface document.
+Gyulor-PDM is handed to chip integration as one hard block, an L of 149.58 by
+448.74 um with its northwest quarter (74.79 by 224.37 um) left free for the
+sensor receiver. This page says what the chip must provide and what it may
+assume. The port list, the register map and the behaviour at the pins are in
+the Gyulor-PDM interface document. Every figure below names the run or the
+report that it comes from, or is the specification's.
 
-Placement
----------
+The views come from the hand-off database, which is the block's final layout
+with the hot-spot supply straps of the ECO stage (``make handoff``).
+``make views`` writes them to ``build/eco/views``.
 
-The block is an L. Its bounding box is three times as tall as it is wide, and
-its northwest quarter is left free for the sensor receiver, which drives the
-input stream from the notch. The input stream pins, ``core_clk`` and
-``core_rst_n`` sit on the notch's inner vertical edge, low on it, with the two
-clock and reset pins at the inner corner. The output stream leaves on the east
-edge toward the frame DMA. The register port, the test pins, ``lite_clk`` and
-``lite_rst_n`` are on the south edge. Pins on vertical edges are on M4, pins on
-horizontal edges on M5. Signals inside the block use M1 to M7, so the chip can
-route over it on M8 and M9 only where its own power mesh leaves room.
+Placement and pins
+------------------
+
+The sensor receiver sits in the notch and drives the input stream across the
+notch's inner edge. The output stream leaves on the east edge toward the frame
+DMA, and the register port and the test pins are on the south edge. Pins on
+vertical edges are on M4 and pins on horizontal edges on M5. The positions
+below are those of the LEF abstract, in block coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``core_clk``, ``core_rst_n``
+     - notch, inner vertical edge (x = 74.79)
+     - M4
+     - y = 225.37, 226.38
+   * - ``s_axis_*``
+     - notch, inner vertical edge
+     - M4
+     - y = 228.35 to 264.35
+   * - ``m_axis_*``
+     - east
+     - M4
+     - y = 299.15 to 433.79
+   * - ``test_*``
+     - south
+     - M5
+     - x = 6.16 to 42.49
+   * - ``lite_clk``, ``lite_rst_n``
+     - south
+     - M5
+     - x = 43.50, 44.51
+   * - ``s_axil_*``
+     - south
+     - M5
+     - x = 45.52 to 143.44
+
+LEF has no L-shaped outline, so the abstract's size is the bounding box. Its
+obstructions cover the L on every layer, M1 to M9, and leave the notch free,
+so that the receiver can be placed there and its wires can reach the pins on
+the notch's edge. A chip tool that takes the whole bounding box as occupied
+must be given the notch back as free area. The block's signals use M1 to M7,
+and M8 and M9 carry its supply mesh, so no chip signal can be routed over the
+block.
 
 Clocks
 ------
 
-``core_clk`` runs at 1.1 GHz. ``lite_clk`` must be ``core_clk`` divided by two,
-with each rising edge coinciding with a rising edge of ``core_clk``. The two
-clocks reach the block at different pins, through separate branches of the
-chip's tree and a divider. The block's timing assumes that their rising edges
-differ by at most 20 ps at the block's pins, at every corner, and this is a
-requirement on the chip's clock tree. The 20 ps are added to the setup and hold
-uncertainty of every path between the two clocks in the block's constraints.
-Inside the block both trees insert about 250 ps at the slow corner and 145 to
-155 ps at the fast one (run r05); the Liberty views carry the exact figures.
+``core_clk`` runs at 1.1 GHz (909 ps). ``lite_clk`` must be ``core_clk``
+divided by two outside the block, each of its rising edges on a rising edge of
+``core_clk``. The two clocks come through separate branches of the chip's tree,
+and the block's timing assumes that their rising edges differ by at most
+20 ps at the block's pins, at every corner. This is a requirement on the
+chip's clock tree. The block adds the 20 ps to the setup and hold uncertainty
+of every path between the two clocks (47 and 28 ps). In scan shift the tester
+drives one clock into both pins.
+
+Inside the block the trees are balanced so that ``lite_clk`` reaches its
+registers about when ``core_clk`` reaches its own. The measured insertion
+delay and skew are in the table under "Figures of the hand-off database".
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized inside on both
+edges. A reset must stay low for at least four cycles of its own clock
+(``core_rst_n``: 4 ``core_clk`` cycles, ``lite_rst_n``: 4 ``lite_clk``
+cycles, which are 8 ``core_clk`` cycles), and both clocks must run while it is
+low. The two resets may be asserted and released in any order. The interface
+document says what a reset of one domain alone does.
 
 Port timing
 -----------
 
-The block was closed against these external budgets, counted from the mean
-clock arrival at the block's registers. The chip must leave the remainder of
-the period to the block.
+The block was closed against the external budgets below. A budget counts from
+the mean arrival of the clock at the block's registers, not from the clock
+pin. For example, an input stream signal must be stable at its pin no later
+than 360 ps after a ``core_clk`` edge reaches the block's registers, and at SS
+that is on average about 245 ps after the edge enters ``core_clk`` (see
+"Figures of the hand-off database"). The chip must leave the rest of the
+period to the block.
 
 .. list-table::
    :header-rows: 1
@@ -54,45 +113,204 @@ the period to the block.
    * - ``s_axil_*``
      - ``lite_clk``
      - 820 ps
-   * - ``test_*``
-     - ``core_clk``, or the scan clock in shift
-     - 40% of the period
+   * - ``test_*`` except chain 15
+     - ``core_clk``
+     - 363.6 ps (40% of the period)
+   * - ``test_scan_in[15]``, ``test_scan_out[15]``
+     - ``lite_clk``
+     - 727.2 ps (40% of the period)
    * - every port in scan shift
-     - scan clock
-     - 40% of 10 ns
+     - the tester's 10 ns clock
+     - 4,000 ps
 
-Every input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output to
-carry 10 fF.
-
-Resets
-------
-
-Both resets are asynchronous at the pins and synchronized inside, on both
-edges, so the block's ready and valid outputs change only on clock edges. A
-reset must stay low for at least four cycles of its own clock
-(``core_rst_n``: 4 ``core_clk`` cycles, ``lite_rst_n``: 4 ``lite_clk`` cycles),
-and both clocks must run while it is low. The two resets may be asserted and
-released in any order. The interface document says what a reset of one domain
-alone does.
-
-Test
-----
-
-``test_mode`` is static in test. With it at 1 the reset synchronizers are
-bypassed. Scan shift runs at 100 MHz with ``test_mode`` and ``test_scan_en`` at
-1, the tester's clock on both ``core_clk`` and ``lite_clk``. There are 16
-chains, from ``test_scan_in[n]`` to ``test_scan_out[n]``; chain 15 holds the
-``lite_clk`` flip-flops. The scan flip-flops of the kit have only an inverted
-output, so a chain may invert; the chain order and polarity come with the
-netlist. Memory BIST runs at speed in functional clocking: raise
-``test_mbist_en`` with the engine idle and wait for ``test_mbist_done``.
+Every minimum external delay is 0. The block was closed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. The
+handed-off SDC files leave the driving cell out, as the Liberty models do, so
+the chip times its own drivers.
 
 Power
 -----
 
-The block is fed from bumps at a 50 um pitch, VDD and VSS alternating, from
-(25, 25) um in block coordinates, each connecting to the block's M9 straps
-under a 16 by 16 um pad. M8 and M9 of the block carry power only. The static
-drop limit of the block is 3% of the supply at 1.25 times the power-virus
-power; a chip that adds its own grid drop above the bumps must share that
-limit out between the levels.
+The block is fed from bumps at a 50 um pitch from (25, 25) um in block
+coordinates, VDD and VSS in a checkerboard with VDD at (25, 25). Each bump's
+16 by 16 um pad lands on the block's M9 straps under it, and the chip's supply
+must connect to the block there, on M9. Bumps that fall in the notch are left
+out, and those on the notch's edge reach only the straps on the block's side.
+The IR sign-off feeds each rail at points on the M9 straps under these pads
+(``make power-sources`` lists them) and assumes an ideal supply at each point.
+
+M8 (horizontal) and M9 (vertical) form a mesh of 1.6 um straps at an 8 um
+pitch for each net. The hot-spot ECO widened the M8 and M9 straps over the
+upper leg (from y = 202.8 um up) to 1.96 um and added M6 and M7 straps below
+them. The LEF gives the M9 pins at their base width of 1.6 um, and the widened
+parts lie under its M9 obstruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power
+     - source
+   * - power virus (noise frame), sign-off
+     - 66.8 mW
+     - run r08, sign-off power check
+   * - power virus, own estimate
+     - 66.0 mW
+     - run r07
+   * - natural scene (typical operation), own estimate
+     - 58.6 mW
+     - run r07
+
+Every figure is at the typical corner (TT, 0.7 V) and counts the twelve
+macros at the specification's 1.5 mW each (18 mW). The static drop limit is 3%
+of the supply on each rail at 1.25 times the power-virus power, within the
+block. The sign-off checks it as 2.4% at the virus power itself, since the
+static drop scales with the current. In a hierarchy the chip's own drop above
+the bumps adds to the block's, so the two levels must share the 3% between
+them. The chip's share is then 3% less 1.25 times the block's own drop at the
+virus power.
+
+Line buffer macros
+------------------
+
+The twelve ``fakeram_256x128`` macros have a typical Liberty view only. Their
+218 ps access is timed with a 10% derate each way (240 ps late), and every
+path through them is an estimate. They have no characterized power, so power
+and drop count the specification's 1.5 mW for each. They have no layout
+either. The GDS holds each of them as an empty cell named ``fakeram_256x128``
+at its place, which the block's DRC and LVS take as a black box of its LEF
+pins, so the chip must merge the macro's own layout into those cells.
+
+Test
+----
+
+``test_mode`` is static in test and bypasses the reset synchronizers. Scan
+shift runs at 100 MHz with ``test_mode`` and ``test_scan_en`` at 1 and the
+tester's clock on both ``core_clk`` and ``lite_clk``. There are 16 chains,
+from ``test_scan_in[n]`` to ``test_scan_out[n]``, and chain 15 holds the
+``lite_clk`` flip-flops. The kit's scan flip-flop has only an inverted output,
+so a chain may invert. Memory BIST runs at speed in functional clocking:
+raise ``test_mbist_en`` with the engine idle and wait for ``test_mbist_done``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corners
+     - checked here
+   * - ``gyulor_pdm.gds``
+     - the hand-off GDS, macros as empty cells
+     - all
+     - equal byte for byte to the hand-off database's
+   * - ``gyulor_pdm.lef``
+     - abstract: 307 signal pins, VDD and VSS on M9, obstructions over the L
+     - all
+     - read back by the router (309 pins), notch free on every layer
+   * - ``gyulor_pdm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model: checks and arcs of the ports, clock tree delays, pin loads
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
+     - read back by the timer (307 pins each)
+   * - ``gyulor_pdm.v``
+     - netlist without taps and fillers
+     - all
+     - equal byte for byte to the hand-off database's
+   * - ``gyulor_pdm.spef``
+     - parasitics of one extraction
+     - all
+     - equal byte for byte to the hand-off database's
+   * - ``gyulor_pdm_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - constraints of each mode after the clock tree, without driving cells
+     - SS and FF
+     - read back with the netlist and SPEF at SS and FF (figures below)
+
+Each Liberty model is written in a session of its own corner, from the
+functional SDC. With several corners loaded, the fast model would take the
+slow corner's clock-to-output and hide hold misses in the chip. The kit has
+one set of extraction rules, so one SPEF serves every corner. The SDC files set
+propagated clocks and count the port delays from one register of the block
+(``-reference_pin``), chosen nearest the mean clock arrival at SS and FF
+together, so they hold no latency figure. Because that register is inside
+the block, the port delays apply to flat timing with the netlist and SPEF.
+The SDC files also carry the block's own 5% derates, its macro derate and its
+clock uncertainties.
+
+Not checked on the views: the Liberty models were not timed against the
+block's own sign-off or against flat timing, the TT corner was not read back
+with the SDC, and none of the views was read into a chip-level placement.
+
+Figures of the hand-off database
+--------------------------------
+
+These figures were measured on the hand-off database of 2026-12-26 and are
+renewed with each hand-off. Clock figures come from the project's clock check
+(``make check-clock-tree``, functional mode): the late arrival of the rising
+edge at every register clock pin, with the 5% derate, against the
+specification's limits of 350 ps (``core_clk``), 420 ps (``lite_clk``) and
+80 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` insertion
+     - ``core_clk`` skew
+     - ``lite_clk`` insertion
+     - ``lite_clk`` skew
+     - skew between the clocks
+   * - SS
+     - 254.2 to 278.5 ps
+     - 24.3 ps
+     - 262.9 to 267.5 ps
+     - 4.5 ps
+     - 12.3 ps
+   * - TT
+     - 186.0 to 208.3 ps
+     - 22.3 ps
+     - 197.2 to 201.0 ps
+     - 3.8 ps
+     - 9.1 ps
+   * - FF
+     - 146.5 to 170.0 ps
+     - 23.6 ps
+     - 160.0 to 163.9 ps
+     - 3.9 ps
+     - 8.5 ps
+
+The mean arrival at the registers, from which the port budgets count, is
+244.7 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 142.3 and
+151.8 ps at FF (the hand-off ECO's timing report, midway between the early and
+late arrival).
+
+Worst slack with the handed-off SDC, read back with the netlist and SPEF
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func
+     - 25.9
+     - 29.3
+     - 249.9
+     - 10.5
+   * - shift
+     - 1,505.4
+     - 29.3
+     - 1,754.5
+     - 10.5
+   * - mbist
+     - 25.9
+     - 29.3
+     - 249.9
+     - 10.5
+
+The sign-off's power and drop checks, its DRC and LVS and its timing have not
+been run on this database.
