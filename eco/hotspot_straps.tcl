@@ -1,11 +1,11 @@
 # Hot-spot straps over the upper leg
 # The upper leg draws the most current per area and has the fewest bumps, and the drop there is
 # mostly in the M5 straps and the sparse M6 and M7 straps above them (run r06). This edit adds an
-# M6 and an M7 strap pair halfway between each two pairs of the base grid, each with its vias, and
-# widens the M8 and M9 straps there to just under the rules' 2 um. M8 and M9 carry the supply
-# alone, so their widening costs no signal track. The new M6 and M7 straps take signal tracks, so
-# each pair is placed, within a micron of the half pitch, where the routed signal wires on its
-# layer are fewest, and the signal nets that it meets are routed again.
+# M6 and an M7 strap pair between each two pairs of the base grid, each with its vias, and widens
+# the M9 straps there to just under the rules' 2 um. M9 carries the supply alone, so its widening
+# costs no signal track. The new M6 and M7 straps take signal tracks, so each pair is placed where
+# its band holds the least clock wire, then the least other signal wire, and then nearest the half
+# pitch, and the signal nets that it meets are routed again.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,28 +87,30 @@ proc signal_boxes {layer_name} {
       set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       lassign $box x0 y0 x1 y1
       if {$x1 > $::region_x0 && $x0 < $::region_x1 && $y1 > $::region_y0 && $y0 < $::region_y1} {
-        lappend boxes [list {*}$box $net [expr {[$net getSigType] eq "CLOCK" ? $::clock_weight : 1}]]
+        lappend boxes [list {*}$box $net]
       }
     }
   }
   return $boxes
 }
 
-# Signal wire across the region by rows of 32 nm along the layer's direction: the wire length
-# that each row holds, so that a band's load is the sum over its rows. A clock wire counts fifty
-# times, since routing it again would move the tree's balance.
+# Wire across the region by rows of 32 nm along the layer's direction: the wire length that each
+# row holds, so that a band's load is the sum over its rows. Clock wires are counted apart, since
+# a strap that displaces a clock wire or runs beside one moves the tree's balance.
 set row 32
-set clock_weight 50
-proc row_loads {boxes horizontal} {
+proc row_loads {boxes horizontal clock} {
   set loads [dict create]
   foreach box $boxes {
-    lassign $box x0 y0 x1 y1 net weight
+    lassign $box x0 y0 x1 y1 net
+    if {([$net getSigType] eq "CLOCK") != $clock} {
+      continue
+    }
     if {$horizontal} {
-      set length [expr {$weight * (min($x1, $::region_x1) - max($x0, $::region_x0))}]
+      set length [expr {min($x1, $::region_x1) - max($x0, $::region_x0)}]
       set first [expr {$y0 / $::row}]
       set last [expr {($y1 - 1) / $::row}]
     } else {
-      set length [expr {$weight * (min($y1, $::region_y1) - max($y0, $::region_y0))}]
+      set length [expr {min($y1, $::region_y1) - max($y0, $::region_y0)}]
       set first [expr {$x0 / $::row}]
       set last [expr {($x1 - 1) / $::row}]
     }
@@ -130,9 +132,10 @@ proc band_load {loads low high} {
 }
 
 # New strap pairs on a layer. Each base pair is a VSS strap and a VDD strap side by side; a new
-# pair keeps their widths and spacing, halfway to the next base pair, moved by whole tracks where
-# the band meets less signal wire.
-proc new_pairs {stripes layer horizontal loads} {
+# pair keeps their widths and spacing, and is moved by whole tracks from the half pitch to where
+# its band, widened by the clearance, holds the least clock wire, then the least other wire.
+set clearance [to_dbu 0.3]
+proc new_pairs {stripes layer horizontal loads clock_loads} {
   set layer_object [[ord::get_db_tech] findLayer $layer]
   set track [$layer_object getPitch]
   set spacing [$layer_object getSpacing]
@@ -149,28 +152,45 @@ proc new_pairs {stripes layer horizontal loads} {
     if {$middle - $width < $low_bound || $middle + $offset + $width > $high_bound} {
       continue
     }
+    # The pair may stand anywhere that leaves 2 um to the base pairs on either side
+    set reach [expr {int(($second - $first - $offset - 2 * $width) / 2 - [to_dbu 2.0]) / $track}]
     set best {}
-    for {set step -16} {$step <= 16} {incr step} {
+    for {set step -$reach} {$step <= $reach} {incr step} {
       set centre [expr {$middle + $step * $track}]
       set low [expr {$centre - $width / 2 - $spacing}]
       set high [expr {$centre + $offset + $width / 2 + $spacing}]
+      set clock [band_load $clock_loads [expr {$low - $::clearance}] [expr {$high + $::clearance}]]
       set load [band_load $loads $low $high]
-      if {$best eq "" || $load < [lindex $best 0] || ($load == [lindex $best 0] && abs($step) < abs([lindex $best 2]))} {
-        set best [list $load $centre $step]
+      set cost [list $clock $load [expr {abs($step)}]]
+      if {$best eq "" || [cost_less $cost [lrange $best 0 2]]} {
+        set best [list {*}$cost $centre $step]
       }
     }
-    lassign $best load centre step
-    puts [format "ECO straps: %s pair at %.3f um (half pitch %+d tracks), %.1f um2 of weighted signal wire in its band" \
+    lassign $best clock load distance centre step
+    if {$clock > 0} {
+      puts "ECO straps: no band without clock wire near the $layer half pitch at [format %.3f [to_um $middle]] um"
+    }
+    puts [format "ECO straps: %s pair at %.3f um (half pitch %+d tracks), %.1f um2 of signal wire in its band" \
       $layer [to_um $centre] $step [expr {[to_um $load] * [to_um $::row]}]]
     lappend pairs [list $centre [expr {$centre + $offset}] $width]
   }
   return $pairs
 }
 
+# Order of two costs: clock wire first, then other signal wire, then distance from the half pitch
+proc cost_less {first second} {
+  foreach a $first b $second {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
 set m6_boxes [signal_boxes M6]
 set m7_boxes [signal_boxes M7]
-set m6_pairs [new_pairs $stripes M6 1 [row_loads $m6_boxes 1]]
-set m7_pairs [new_pairs $stripes M7 0 [row_loads $m7_boxes 0]]
+set m6_pairs [new_pairs $stripes M6 1 [row_loads $m6_boxes 1 0] [row_loads $m6_boxes 1 1]]
+set m7_pairs [new_pairs $stripes M7 0 [row_loads $m7_boxes 0 0] [row_loads $m7_boxes 0 1]]
 
 # Extent of the new straps: that of the base straps of the same net and layer at the region
 proc base_extent {stripes net layer horizontal} {
@@ -216,8 +236,9 @@ foreach {layer horizontal pairs} [list M6 1 $m6_pairs M7 0 $m7_pairs] {
   }
 }
 
-# M8 and M9 straps in the region, widened on both sides to 1.96 um
-foreach layer {M8 M9} horizontal {1 0} {
+# M9 straps in the region, widened on both sides to 1.96 um. M8 keeps its width, since it lies
+# right over the clock trunks on M7 and a wider M8 slows them.
+foreach layer {M9} horizontal {0} {
   set layer_object [$tech findLayer $layer]
   set widened 0
   foreach net_name {VSS VDD} {
@@ -310,18 +331,18 @@ foreach shape $new_shapes {
   lassign $shape layer x0 y0 x1 y1
   set boxes [expr {$layer eq "M6" ? $m6_boxes : $m7_boxes}]
   foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1 net weight
+    lassign $box bx0 by0 bx1 by1 net
     if {$bx1 > $x0 - $margin_dbu && $bx0 < $x1 + $margin_dbu && $by1 > $y0 - $margin_dbu && $by0 < $y1 + $margin_dbu} {
       dict set touched $net 1
     }
   }
 }
-set clock_nets 0
+set clock_nets {}
 foreach net [dict keys $touched] {
   if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
+    lappend clock_nets [$net getName]
   }
   odb::dbWire_destroy [$net getWire]
   lappend ::eco_nets $net
 }
-puts "ECO straps: [llength $new_shapes] straps, [dict size $touched] signal nets to route again, $clock_nets of them clock nets"
+puts "ECO straps: [llength $new_shapes] straps, [dict size $touched] signal nets to route again, [llength $clock_nets] of them clock nets [join $clock_nets {, }]"

@@ -12,3 +12,29 @@ gds = "build/eco/results/final.gds"
 start = "build/flow/results/final.def"
 keep = ["logic", "placement", "pins", "outline"]
 reason = "the hot-spot straps are a metal-only change: supply straps and vias are added and the signal nets that they displace are routed again"
+
+# The ECO may cost no timing: every mode keeps at least the worst setup and hold slack of the
+# frozen layout, as the block's own configuration measured it (run r10, ns)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.031265
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.009905
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 1.546303
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.009905
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min = 0.031265
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min = 0.009905
