@@ -248,6 +248,16 @@ $(HANDOFF_RESULTS)/final.gds: $(STAMPS)/handoff_gds.hash
 	$(call run,handoff_gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(HANDOFF_RESULTS)/final.def --tech $(KLAYOUT_TECH) \
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty fakeram_256x128 --out $@)
 
+# Pictures of the hand-off layout: one about 600 px tall and a small one for the README
+.PHONY: handoff-images
+handoff-images: $(HANDOFF_RESULTS)/final.png $(HANDOFF_RESULTS)/final_small.png
+
+$(HANDOFF_RESULTS)/final.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=200 $(PICTURE) flow/route_image.tcl > $(LOGS)/handoff_image.log 2>&1
+
+$(HANDOFF_RESULTS)/final_small.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=90 $(PICTURE) flow/route_image.tcl > $(LOGS)/handoff_small_image.log 2>&1
+
 # Hand-off views of the hand-off database: the SDC of each mode without driving cells, each corner's
 # Liberty model from the functional SDC in a session of its own, and the LEF abstract with the slow
 # one. The netlist, the SPEF (one serves every corner) and the GDS are copies of the database's own.
