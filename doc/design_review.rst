@@ -135,6 +135,61 @@ the test or run that covers it. Test runs are named as in ``design.json``.
        between ``core_clk`` and ``lite_clk``, and stated in the integration
        notes as a requirement on the chip's clock tree.
      - sign-off timing in every mode
+   * - C1
+     - The flow repairs hold against the flow constraints alone, which time
+       the lite_clk inputs from the lite_clk mean arrival. In shift the tester
+       strobes from the mean over all flops, so ``test_scan_in[15]`` into the
+       lite chain missed hold by 0.8 ps at FF (r05), and the register port's
+       inputs and ``lite_rst_n`` kept 0.7 and 3.5 ps (r08, r09).
+     - serious
+     - The flow constraints also time the hold of every input that a lite_clk
+       flop captures from the core_clk mean arrival, less the 20 ps of
+       pin-to-pin skew that does not exist in shift.
+     - sign-off slack, shift at FF: +9.9 ps (r10, r11)
+   * - C2
+     - A rebuffering repair on the routed wires moved ``s_axil_araddr[3]``'s
+       loads off its port buffer (r05).
+     - minor
+     - The net between each port and its buffer is kept from repair from the
+       clock tree stage on, and the ECO stage puts back any port buffer that
+       is still bypassed.
+     - sign-off electrical, port buffers (r08 to r11); the ECO stage's
+       ``unbuffered_ports 0``
+   * - C3
+     - The sign-off added the specification's 1.5 mW to the placeholder
+       energy tables of the kit's fakeram Liberty, 4.6 mW a macro, so the
+       drop was judged at 104 mW rather than 67 mW.
+     - serious
+     - The sign-off reads a run-time copy of the macro's Liberty without its
+       internal power and leakage, timing untouched, so each macro counts
+       exactly 1.5 mW.
+     - sign-off power: 18.2 mW in the macros, 66.8 mW in all (r08)
+   * - C4
+     - Nothing showed that the power virus toggles every window bit, keeps a
+       macro busy every cycle and draws more than ordinary frames.
+     - serious
+     - ``make power-virus`` and ``make check-power-virus`` measure the
+       toggles, the accesses and the power by unit on the final netlist, and
+       reject a natural frame.
+     - r07 (every window bit at 0.41 toggles a cycle or more, 99.9% of
+       cycles with an access, 1.13 times the natural frame's power);
+       ``make check-power-virus-bad``
+   * - C5
+     - The flow library had no ECO file, so a miss on the routed design could
+       only be mended by rerunning the flow.
+     - minor
+     - ``flow/eco.tcl`` runs on the routed design between routing and the
+       final stage, and under ``make handoff`` with the hot-spot straps.
+     - the ECO stage in every flow run; r11
+   * - C6
+     - The floorplan solved the die width from the synthesized area at every
+       run, so a change of synthesis settings moved the outline after RTL
+       freeze.
+     - minor
+     - The width is held at 149.58 um, the figure that the frozen netlist
+       gave at 52%, and the locked limits bound the die area.
+     - sign-off goal ``die_area_um2`` (67,123 um2, r10, r11); the floorplan
+       stops if the netlist fills over 56% of the outline
    * - C7
      - No simulation makes a macro fail BIST, so ``test_mbist_fail`` and the
        12-bit fail map are only ever seen at 0. A fail map bit stuck at 0 in

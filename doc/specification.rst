@@ -540,17 +540,93 @@ the upper leg, beside the output FIFO. The register port, test pins,
 ``lite_clk`` and ``lite_rst_n`` are on the south edge. Pins are on M4 on
 vertical edges and M5 on horizontal ones.
 
-Power grid. M1 and M2 rails follow the rows, M5 straps run over rows and
-macros (the macros' own supply is on M4 stripes) at a 5.4 um pitch, M6 and M7
-straps at 21.6 um, and M8 and M9 form a mesh of 1.6 um straps at an 8 um pitch.
-Signals use M1 to M7 only. The block is fed from bumps at a 50 um pitch from
-(25, 25) um, VDD and VSS in a checkerboard, each reaching the M9 straps under a
-16 by 16 um pad.
+Power grid. M1 and M2 rails follow the rows, and straps on M5 to M9 feed them
+from the bumps. The grid, its drop budget and the hot-spot straps are in
+"Power grid and static drop" below.
 
 Scan. The flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location after the first global placement into 16 chains: 15 of
 about 840 ``core_clk`` flip-flops and one of the 143 ``lite_clk`` flip-flops.
 The kit's scan flip-flop has only an inverted output, so each stage inverts.
+
+Power grid and static drop
+--------------------------
+
+The block takes its supply from the chip's bumps, which stand at a 50 um pitch
+from (25, 25) um over the block, VDD and VSS in a checkerboard (VDD at
+(25, 25) um), each with a 16 by 16 um pad that lands on the M9 straps beneath
+it. The pattern is the chip's and is not ours to move. Static drop is judged at
+the typical corner (0.7 V) with the power of the power-virus workload. The
+specification allows 3% at 1.25 times that power, and drop scales with
+current, so the bar at the workload's own power is 2.4%, or 16.8 mV on each
+rail.
+
+Budget. At the workload the block draws 66.9 mW (run r10), of which
+the twelve macros take 18.0 mW at the specification's 1.5 mW each, so each
+rail carries about 96 mA. The kit's fakeram Liberty has placeholder
+energy tables and leakage, so the sign-off reads a copy without them and adds
+the 1.5 mW. The upper leg draws about three quarters of the standard cells'
+current from one whole bump column a rail (x = 125 um) and the inside halves
+of the pads at x = 75 um, which the notch cuts (run r06). Almost nothing comes
+up through the waist, so the upper leg has to be fed from its own bumps, and
+the drop there is the one to budget.
+
+Grid. Each level is sized for the current that it carries and the tracks that
+it may take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - straps
+     - reason
+   * - M1, M2
+     - rails on every row, 18 nm, joined along their length
+     - the cells' own rails
+   * - M5
+     - 0.12 um at 5.4 um, V2 to V4 stacked at every rail
+     - short rail runs; M5 is a main vertical signal layer
+   * - M6, M7
+     - 0.288 and 0.544 um at 21.6 um
+     - sparse, since the window's fanout and the 384-bit read buses need
+       their tracks
+   * - M8, M9
+     - 1.6 um at 8 um, two of each net under every pad
+     - supply only, so as wide as the spacing rules of wide metal allow
+       across the pad
+
+The M7 and M9 offsets put a pair of each just inside the notch's vertical
+edge. Without that the upper leg had no M7 within 17 um of its west edge, and
+the VSS pads cut by the notch reached only 0.64 um of one strap (run r06).
+Each bump is fed along every M9 strap of its net under its pad.
+
+Where the drop sits. Run r06 split the drop along the worst paths by level:
+M5 and M6 take about half of it, because a cell's current runs up to 10.8 um
+along each before it reaches the next level, and M8 and M9 a quarter to a
+third. The vias take 7% to 12% and the rails 2% to 8%. With the base grid the
+upper leg stays over the bar (run r10: 2.80%, 19.6 mV on VDD, 2.48%, 17.3 mV on VSS).
+
+Hot-spot straps. The hot-spot straps are a late, metal-only ECO on the routed
+database (``eco/hotspot_straps.tcl``, ``make handoff``). Over the upper leg and
+one base pitch below the waist it adds an M6 and an M7 pair between each two
+pairs of the base grid, which halves both pitches there, with the vias down to
+M5 and up to M8, and widens the M9 straps there to 1.96 um, just under the
+2 um that the rules allow. M8 keeps its width, because it lies right over the
+clock trunks on M7. Each new M6 or M7 pair stands at least 2 um from the base
+pairs, where its band, widened by 0.3 um, holds no clock wire if such a place
+exists, and otherwise the least, then the least other signal wire, and then
+nearest the half pitch. The signal nets that a new strap meets are routed
+again, so no cell moves. Halving M6 and M7 cuts the run along M5 and M6 to
+5.4 um and the current in each strap by half, which the estimates of r06 put
+at about 10 mV of the upper leg's drop.
+
+Result. With the straps the drop is 1.97% (13.8 mV) on VDD and 2.07%
+(14.5 mV) on VSS at 66.9 mW (run r12), against 2.80% and 2.48% before them
+(r10), which leaves 0.33% of the 2.4% in hand. The straps take M6 and M7
+tracks only in their own bands, 28 straps of about 65 um to 245 um, and about
+120 signal nets are routed again, eight of them leaf or branch nets of the
+clock trees. Their worst slack moves by less than 0.1 ps in every mode (r12),
+which is still a loss against the frozen layout, and stands open.
 
 Power-virus workload
 --------------------

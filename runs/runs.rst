@@ -77,3 +77,80 @@ macros' timing is an estimate.
      - 0
      - 0
      - r05_signoff.rst
+   * - r06
+     - 86692da (r05 layout)
+     - static drop diagnosis
+     - 49,732
+     - 9,607 (placed)
+     - +25.6
+     - 0
+     - -0.8 ps (shift, FF)
+     - 0
+     - 0
+     - r06_ir_diagnosis.rst
+   * - r07
+     - 86692da (r05 netlist)
+     - power-virus measurement
+     - 49,732
+     - 9,607 (placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r07_power_virus.rst
+   * - r08
+     - working tree before a667bf8
+     - sign-off slack, electrical, power, drop
+     - 49,732
+     - not run
+     - +26.2
+     - 0
+     - +0.7 ps (shift, FF)
+     - 0
+     - 0 (router)
+     - r08_macro_power_and_shift_hold.rst
+   * - r09
+     - a667bf8
+     - sign-off slack, electrical, clocks
+     - 49,732
+     - not run
+     - +32.9
+     - 0
+     - +3.5 ps (shift, FF)
+     - 0
+     - 0 (router)
+     - r09_register_port_shift_hold.rst
+   * - r10
+     - d273855
+     - whole sign-off of the block
+     - 49,732
+     - 9,571 (placed)
+     - +31.3
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - r10_base_grid.rst
+   * - r11
+     - 2a38107 (hand-off)
+     - whole sign-off of the hand-off database
+     - 49,732
+     - 9,571 (placed)
+     - +31.2
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - r11_hotspot_straps.rst
+   * - r12
+     - 36c5dac (hand-off)
+     - sign-off slack, power, drop, goals
+     - 49,732
+     - 9,571 (placed)
+     - +31.2
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 (router)
+     - r12_straps_clear_of_clocks.rst
