@@ -9,48 +9,75 @@ a cycle on a 128-bit AXI4-Stream. It is one flat ASAP7 block at 1.1 GHz with
 about 50,000 cells and twelve 256 x 128 SRAM macros holding six lines of up to
 4,096 pixels.
 
-<img src="runs/layout.png" alt="routed layout" width="120"> <img src="runs/ir_drop_before.png" alt="static drop on VDD" width="120">
+<img src="runs/layout.png" alt="routed hand-off layout" width="90">
 
-The pictures are the routed layout and the static drop on VDD of run r05: the
-L outline with its northwest quarter left to the sensor receiver, the two rows
-of six line-buffer macros in the lower leg, the pixel pipeline in the upper
-leg, and the drop's hot spot over the pipeline in the upper leg.
+The picture is the routed hand-off layout (run r13): the L outline with its
+northwest quarter left to the sensor receiver, the two rows of six line-buffer
+macros in the lower leg and the pixel pipeline in the upper leg.
+`runs/r13_layout.png` is the same layout about 600 pixels tall.
 
-## Status
+## Targets
 
-**Not signed off.** The whole sign-off run r05 (commit 86692da, 25 minutes)
-passes 25 checks. Three stand open in `signoff/pending`: the static IR drop,
-one shift-mode hold path 0.8 ps short at FF, and one port left without its
-buffer by repair. The RTL
-is frozen at commit 86692da: later RTL changes need a reason from a report, a
-review or a failing test. For the frozen netlist the 52% starting utilization
-gives a die of 149.58 by 448.74 um (bounding box of the L).
+Figures of the hand-off database come from the release run r13 (commit
+08dcee7, rebuilt from a clean checkout) unless the row names another run.
+The hand-off database is the block's final layout with the hot-spot straps of
+`eco/`, and `signoff/gyulor_pdm_eco.toml` is the configuration that signs it
+off; `signoff/gyulor_pdm.toml` checks the block as the flow builds it, before
+the straps.
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
-| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r05, bench `test=workload` |
-| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r05, bench `test=workload` |
-| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r05 |
-| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +25.6 ps worst | r05 |
-| hold, every mode, SS and FF | 8 ps uncertainty | +8.9 ps func and mbist; -0.8 ps on 2 shift paths at FF: **open** | r05 |
-| clock skew | 80 ps | 29.5 ps core, 2.9 ps lite, 19.4 ps between them (own check, SS) | r05 |
-| insertion delay | 350 ps core, 420 ps lite | at most 278 ps core, 269 ps lite at SS (own check, derated) | r05 |
-| modes | func, shift, mbist | all timed at SS, TT and FF; 53 of 54 slack items pass | r05 |
-| SLVT share | at most 25% of instances | 0% | r05, own check |
-| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um, 51.9% at the floorplan, 56.1% final | r05 |
+| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r13, bench `test=workload` |
+| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r13, bench `test=workload` |
+| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r13 |
+| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.18 ps worst (func and mbist); 0.08 ps below the frozen layout: **open** | r13, r12 |
+| hold, every mode, SS and FF | 8 ps uncertainty | +9.86 ps worst (every mode, FF); 0.05 ps below the frozen layout: **open** | r13, r12 |
+| clock skew | 80 ps | 22.7 ps (sign-off); 24.3 ps core, 4.5 ps lite, 12.3 ps between them at SS (own check) | r13 |
+| insertion delay | 350 ps core, 420 ps lite | at most 278.5 ps core, 267.5 ps lite at SS (own check) | r13 |
+| modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r13 |
+| SLVT share | at most 25% of instances | 0% | r13, own check |
+| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r13 |
 | pin edges | input on the notch, output east, register and test south | as required | floorplan check |
-| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r05 |
-| static IR drop | 3% at 1.25 times virus power (2.4% at its own power, 104 mW) | 3.62% VDD, 3.51% VSS at its own power: **open** | r05 |
-| memory BIST and scan shift on the final netlist | pass | pass (16 chains, 1,145 shift cycles) | r05, own checks |
-| electrical | a buffer at every port that switches | 1 port (`s_axil_araddr[3]`) without: **open** | r05 |
+| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r13 |
+| power at the power virus | (for the drop) | 66.9 mW, of which 18.0 mW in the 12 macros at 1.5 mW each | r13 |
+| static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 1.97% (13.8 mV) VDD, 2.07% (14.5 mV) VSS | r13 (before the straps: 2.80% VDD, 2.48% VSS, r10) |
+| memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r13, own checks |
+| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r12) |
 
-Closed: the specification and reference model, the full RTL, the testbench
-(eleven runs, 99% of lines and branches, 27 of 30 and 20 of 20 mutants),
-sizing, constraints by mode, the layout to a routed GDS with hand-off views,
-setup in every mode and corner, and the project's own sign-off scripts, all of
-which pass. Open: the static IR drop (the hot-spot straps of the upper leg are
-not built), the shift-mode hold path and the port buffer, each meant for an
-ECO stage on the routed database that does not exist yet.
+## Status
+
+**Release 1.0 is not signed off.** The release run r13 (commit 08dcee7, from
+a clean checkout) does not pass the hand-off configuration, because its own
+goals are open. Every other check of the hand-off database passes: the
+specification's static drop, timing in every mode and corner, DRC, LVS,
+equivalence, the frozen table and the rest. The goals ask that the hot-spot
+ECO cost no slack against the frozen layout, and the straps cost 0.08 ps of
+setup and 0.05 ps of hold (run r12): they stand in `signoff/pending` with the
+three attempts made. The block's own configuration is open on its drop alone
+(2.80% and 2.48% before the straps, run r10), which the ECO closes.
+
+Closed: the specification and reference model, the RTL (frozen at 86692da),
+the testbench (twelve runs, 99% of lines and branches, 28 of 30 and 20 of 20
+mutants, BIST with a fault in each macro), constraints by mode, the layout
+with the outline held at the frozen figure, the hand-off ECO and its views,
+the power-virus stimulus and its measurement, the integration notes, and the
+project's own checks on the hand-off database, which all pass.
+
+Open, with its best figure and cause:
+
+* ECO goals `*_slack_*`: worst setup +31.18 ps against +31.27 ps frozen, worst
+  hold +9.86 ps against +9.91 ps frozen (r12). The new M6 and M7 straps and
+  the nets that they displace add a fraction of a femtofarad to the clock
+  trunks of `u_polarization` and the routes of `u_gradient`, and the paths
+  that lose have no data cell left to swap for a faster or slower twin.
+
+
+<img src="runs/r10_ir_before_VDD.png" alt="drop on VDD before" width="60"> <img src="runs/r10_ir_before_VSS.png" alt="drop on VSS before" width="60"> <img src="runs/r12_ir_after_VDD.png" alt="drop on VDD after" width="60"> <img src="runs/r12_ir_after_VSS.png" alt="drop on VSS after" width="60">
+
+Static drop on VDD and VSS before the hot-spot straps (run r10, commit
+d273855: 19.6 and 17.3 mV) and after them (run r12, commit 36c5dac: 13.8 and
+14.5 mV), on one scale from blue (none) to red (20 mV). The hot spot over the
+gradient and guide pipelines in the upper leg is gone.
 
 ## Layout of the repository
 
@@ -63,7 +90,8 @@ ECO stage on the routed database that does not exist yet.
 | `tb/` | the top-level testbench |
 | `tests/` | generated vectors (`tests/cases/`), the macro wrapper test, the own checks' benches and bad inputs |
 | `constraints/` | SDC by mode (func, shift, mbist) and the flow's SDC |
-| `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, finish, views |
+| `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
+| `eco/` | the hot-spot straps, a metal-only ECO on the routed database |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -82,10 +110,16 @@ rebuilds from the committed files.
   lock,design,bench,coverage,mutants`, synthesis through global placement with
   its checks and equivalence to the RTL, `signoff run --early` on the placed
   DEF, and the floorplan check with its bad case.
-* `make signoff` rebuilds every stage to the GDS and the hand-off views, runs
-  `signoff run` whole and the project's own checks (`make own-checks`; `make
-  own-checks-bad` shows each of them rejecting its bad case).
-* `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `final`,
-  `views` build the stages; each reruns only when its inputs' content changes.
+* `make signoff` rebuilds every stage to the GDS, applies the hot-spot ECO to
+  a copy of the final database (`make handoff`), builds the hand-off views
+  from it, runs `signoff run` whole on the block's own configuration and on
+  the hand-off configuration, and runs the project's own checks on the
+  hand-off database (`make own-checks`; `make own-checks-bad` shows each of
+  them rejecting its bad case).
+* `make power-virus` and `make check-power-virus` write the power-virus
+  stimulus, run it on the final netlist with its activity file, and measure
+  the toggles, accesses and power by unit.
+* `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `eco`,
+  `final`, `handoff`, `views` build the stages; each reruns only when its inputs' content changes.
 * `python3 model/gen_cases.py --edge-directions 5 --out tests/cases`
   regenerates the vectors.
