@@ -25,24 +25,24 @@ The hand-off database is the block's final layout with the hot-spot straps of
 off; `signoff/gyulor_pdm.toml` checks the block as the flow builds it, before
 the straps.
 
-| target (statement of work) | limit | measured | run |
-|---|---|---|---|
-| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r13, bench `test=workload` |
-| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r13, bench `test=workload` |
-| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r13 |
-| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.18 ps worst (func and mbist); 0.08 ps below the frozen layout: **open** | r13, r12 |
-| hold, every mode, SS and FF | 8 ps uncertainty | +9.86 ps worst (every mode, FF); 0.05 ps below the frozen layout: **open** | r13, r12 |
-| clock skew | 80 ps | 22.7 ps (sign-off); 24.3 ps core, 4.5 ps lite, 12.3 ps between them at SS (own check) | r13 |
-| insertion delay | 350 ps core, 420 ps lite | at most 278.5 ps core, 267.5 ps lite at SS (own check) | r13 |
-| modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r13 |
-| SLVT share | at most 25% of instances | 0% | r13, own check |
-| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r13 |
-| pin edges | input on the notch, output east, register and test south | as required | floorplan check |
-| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r13 |
-| power at the power virus | (for the drop) | 66.9 mW, of which 18.0 mW in the 12 macros at 1.5 mW each | r13 |
-| static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 1.97% (13.8 mV) VDD, 2.07% (14.5 mV) VSS | r13 (before the straps: 2.80% VDD, 2.48% VSS, r10) |
-| memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r13, own checks |
-| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r12) |
+| target (statement of work) | limit | measured | run | commit |
+|---|---|---|---|---|
+| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r13, bench `test=workload` | 08dcee7 |
+| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r13, bench `test=workload` | 08dcee7 |
+| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r13 | d8d00d2, 08dcee7 |
+| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.18 ps worst (func and mbist); 0.08 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
+| hold, every mode, SS and FF | 8 ps uncertainty | +9.86 ps worst (every mode, FF); 0.05 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
+| clock skew | 80 ps | 22.7 ps (sign-off); 24.3 ps core, 4.5 ps lite, 12.3 ps between them at SS (own check) | r13 | 08dcee7 |
+| insertion delay | 350 ps core, 420 ps lite | at most 278.5 ps core, 267.5 ps lite at SS (own check) | r13 | 08dcee7 |
+| modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r13 | 08dcee7 |
+| SLVT share | at most 25% of instances | 0% | r13, own check | 08dcee7 |
+| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r13 | 08dcee7 |
+| pin edges | input on the notch, output east, register and test south | as required | floorplan check | 08dcee7 |
+| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r13 | 08dcee7 |
+| power at the power virus | (for the drop) | 66.9 mW, of which 18.0 mW in the 12 macros at 1.5 mW each | r13 | 08dcee7 |
+| static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 1.97% (13.8 mV) VDD, 2.07% (14.5 mV) VSS | r13 (before the straps: 2.80% VDD, 2.48% VSS, r10) | 08dcee7, d273855 |
+| memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r13, own checks | 08dcee7 |
+| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r12) | 86692da, 36c5dac |
 
 ## Status
 
