@@ -623,9 +623,9 @@ at about 10 mV of the upper leg's drop.
 Result. With the straps the drop is 1.97% (13.8 mV) on VDD and 2.07%
 (14.5 mV) on VSS at 66.9 mW (run r12), against 2.80% and 2.48% before them
 (r10), which leaves 0.33% of the 2.4% in hand. The straps take M6 and M7
-tracks only in their own bands, 28 straps of about 65 um to 245 um, and about
-120 signal nets are routed again, eight of them leaf or branch nets of the
-clock trees. Their worst slack moves by less than 0.1 ps in every mode (r12),
+tracks only in their own bands, 28 straps of about 65 um to 245 um, and 123
+signal nets are routed again, eight of them leaf or branch nets of the clock
+trees (the sign-off's frozen check counts 140 nets with new wiring). Their worst slack moves by less than 0.1 ps in every mode (r12),
 which is still a loss against the frozen layout, and stands open.
 
 Power-virus workload
