@@ -245,12 +245,12 @@ with the SDC, and none of the views was read into a chip-level placement.
 Figures of the hand-off database
 --------------------------------
 
-These figures were measured on the hand-off database of 2026-12-26 and are
-renewed with each hand-off. Clock figures come from the project's clock check
-(``make check-clock-tree``, functional mode): the late arrival of the rising
-edge at every register clock pin, with the 5% derate, against the
-specification's limits of 350 ps (``core_clk``), 420 ps (``lite_clk``) and
-80 ps of skew.
+These figures were measured on the hand-off database of the release run r13
+(commit 08dcee7) and are renewed with each hand-off. Clock figures come from
+the project's clock check (``make check-clock-tree``, functional mode): the
+late arrival of the rising edge at every register clock pin, with the 5%
+derate, against the specification's limits of 350 ps (``core_clk``), 420 ps
+(``lite_clk``) and 80 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -262,31 +262,32 @@ specification's limits of 350 ps (``core_clk``), 420 ps (``lite_clk``) and
      - ``lite_clk`` skew
      - skew between the clocks
    * - SS
-     - 254.2 to 278.5 ps
-     - 24.3 ps
+     - 252.9 to 277.7 ps
+     - 24.8 ps
      - 262.9 to 267.5 ps
      - 4.5 ps
-     - 12.3 ps
+     - 11.5 ps
    * - TT
-     - 186.0 to 208.3 ps
-     - 22.3 ps
+     - 184.7 to 207.9 ps
+     - 23.2 ps
      - 197.2 to 201.0 ps
      - 3.8 ps
-     - 9.1 ps
+     - 8.6 ps
    * - FF
-     - 146.5 to 170.0 ps
-     - 23.6 ps
+     - 145.8 to 169.6 ps
+     - 23.9 ps
      - 160.0 to 163.9 ps
      - 3.9 ps
-     - 8.5 ps
+     - 8.1 ps
 
 The mean arrival at the registers, from which the port budgets count, is
-244.7 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 142.3 and
-151.8 ps at FF (the hand-off ECO's timing report, midway between the early and
-late arrival).
+243.3 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 141.5 and
+151.8 ps at FF (the hand-off ECO's timing report of r13, midway between the
+early and late arrival).
 
-Worst slack with the handed-off SDC, read back with the netlist and SPEF
-(ps):
+Worst slack with the handed-off SDC, read back with the netlist and SPEF of
+the first hand-off database (run r11, before the straps were kept clear of
+clock wires) (ps):
 
 .. list-table::
    :header-rows: 1
@@ -312,5 +313,5 @@ Worst slack with the handed-off SDC, read back with the netlist and SPEF
      - 249.9
      - 10.5
 
-The sign-off's power and drop checks, its DRC and LVS and its timing have not
-been run on this database.
+The sign-off's own checks of the r13 hand-off database, its timing, power,
+drop, DRC and LVS among them, are in the release record r13.

@@ -32,8 +32,8 @@ the straps.
 | size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r13 | d8d00d2, 08dcee7 |
 | setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.18 ps worst (func and mbist); 0.08 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
 | hold, every mode, SS and FF | 8 ps uncertainty | +9.86 ps worst (every mode, FF); 0.05 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
-| clock skew | 80 ps | 23.3 ps (sign-off); 24.3 ps core, 4.5 ps lite, 12.3 ps between them at SS (own check) | r13 | 08dcee7 |
-| insertion delay | 350 ps core, 420 ps lite | at most 278.5 ps core, 267.5 ps lite at SS (own check) | r13 | 08dcee7 |
+| clock skew | 80 ps | 23.3 ps (sign-off); 24.8 ps core, 4.5 ps lite, 11.5 ps between them at SS (own check) | r13 | 08dcee7 |
+| insertion delay | 350 ps core, 420 ps lite | at most 277.7 ps core, 267.5 ps lite at SS (own check) | r13 | 08dcee7 |
 | modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r13 | 08dcee7 |
 | SLVT share | at most 25% of instances | 0% | r13, own check | 08dcee7 |
 | outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r13 | 08dcee7 |
