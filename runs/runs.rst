@@ -154,3 +154,14 @@ macros' timing is an estimate.
      - 0
      - 0 (router)
      - r12_straps_clear_of_clocks.rst
+   * - r13
+     - 08dcee7 (clean checkout)
+     - make signoff, release run of the hand-off database
+     - 49,732
+     - 9,571 (placed)
+     - +31.2
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - r13_release.rst

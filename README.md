@@ -47,8 +47,9 @@ the straps.
 ## Status
 
 **Release 1.0 is not signed off.** The release run r13 (commit 08dcee7, from
-a clean checkout) does not pass the hand-off configuration, because its own
-goals are open. Every other check of the hand-off database passes: the
+a clean checkout, `signoff run signoff/gyulor_pdm_eco.toml --release`) ends
+in SIGNOFF FAIL with 29 checks passed and one failed, the hand-off
+configuration's own goals. Every other check of the hand-off database passes: the
 specification's static drop, timing in every mode and corner, DRC, LVS,
 equivalence, the frozen table and the rest. The goals ask that the hot-spot
 ECO cost no slack against the frozen layout, and the straps cost 0.08 ps of
