@@ -68,7 +68,7 @@ Open, with its best figure and cause:
 
 * ECO goals `*_slack_*`: worst setup +31.18 ps against +31.27 ps frozen, worst
   hold +9.86 ps against +9.91 ps frozen (r12). The new M6 and M7 straps and
-  the nets that they displace add a fraction of a femtofarad to the clock
+  the nets that they displace add up to about a femtofarad to the clock
   trunks of `u_polarization` and the routes of `u_gradient`, and the paths
   that lose have no data cell left to swap for a faster or slower twin.
 
