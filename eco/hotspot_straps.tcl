@@ -1,11 +1,10 @@
 # Hot-spot straps over the upper leg
 # The upper leg draws the most current per area and has the fewest bumps, and the drop there is
 # mostly in the M5 straps and the sparse M6 and M7 straps above them (run r06). This edit adds an
-# M6 and an M7 strap pair between each two pairs of the base grid, each with its vias, and widens
-# the M9 straps there to just under the rules' 2 um. M9 carries the supply alone, so its widening
-# costs no signal track. The new M6 and M7 straps take signal tracks, so each pair is placed where
-# its band holds the least clock wire, then the least other signal wire, and then nearest the half
-# pitch, and the signal nets that it meets are routed again.
+# M6 and an M7 strap pair between each two pairs of the base grid, with their vias to M5 and M8.
+# The new straps share M6 and M7 with the signal wires, and may cost no timing, so no signal wire
+# is moved and the nets that set the worst slack get no new neighbour (run r14). Each strap is cut
+# into the parts that keep clear of them, and each pair stands where the most of it is kept.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,8 +60,10 @@ proc strap_centres {stripes net layer horizontal} {
   lsort -integer -unique $centres
 }
 
-# Signal wires and vias on a layer inside the region, as boxes with their nets
+# Signal wires and vias on a layer in and around the region, as boxes with their nets. A pair may
+# stand just outside the region, so the search reaches 4 um beyond it.
 proc signal_boxes {layer_name} {
+  set reach [to_dbu 4.0]
   set boxes {}
   set shape [odb::dbShape]
   foreach net [[ord::get_db_block] getNets] {
@@ -86,7 +87,7 @@ proc signal_boxes {layer_name} {
       }
       set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       lassign $box x0 y0 x1 y1
-      if {$x1 > $::region_x0 && $x0 < $::region_x1 && $y1 > $::region_y0 && $y0 < $::region_y1} {
+      if {$x1 > $::region_x0 - $reach && $x0 < $::region_x1 + $reach && $y1 > $::region_y0 - $reach && $y0 < $::region_y1 + $reach} {
         lappend boxes [list {*}$box $net]
       }
     }
@@ -94,103 +95,202 @@ proc signal_boxes {layer_name} {
   return $boxes
 }
 
-# Wire across the region by rows of 32 nm along the layer's direction: the wire length that each
-# row holds, so that a band's load is the sum over its rows. Clock wires are counted apart, since
-# a strap that displaces a clock wire or runs beside one moves the tree's balance.
-set row 32
-proc row_loads {boxes horizontal clock} {
-  set loads [dict create]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1 net
-    if {([$net getSigType] eq "CLOCK") != $clock} {
-      continue
-    }
-    if {$horizontal} {
-      set length [expr {min($x1, $::region_x1) - max($x0, $::region_x0)}]
-      set first [expr {$y0 / $::row}]
-      set last [expr {($y1 - 1) / $::row}]
-    } else {
-      set length [expr {min($y1, $::region_y1) - max($y0, $::region_y0)}]
-      set first [expr {$x0 / $::row}]
-      set last [expr {($x1 - 1) / $::row}]
-    }
-    for {set index $first} {$index <= $last} {incr index} {
-      dict incr loads $index $length
-    }
-  }
-  return $loads
-}
+# Nets that set the worst slack
+# The frozen layout is timed at both corners. Every net on the data path of an endpoint within 5 ps
+# of the worst setup slack or 1 ps of the worst hold slack, and every net of the clock tree from
+# the port to its launching and capturing registers, is a critical net. No strap comes near a
+# critical net's wires on any layer, so that the paths that set the worst slack keep their delays.
+set setup_margin 5
+set hold_margin 1
+set spef_file $::env(FLOW_RESULTS)/frozen_eco.spef
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
 
-proc band_load {loads low high} {
-  set load 0
-  for {set index [expr {$low / $::row}]} {$index <= ($high - 1) / $::row} {incr index} {
-    if {[dict exists $loads $index]} {
-      incr load [dict get $loads $index]
+proc clock_tree_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getName] ni $nets} {
+    lappend nets [$net getName]
+    if {[llength [$net getBTerms]] > 0} {
+      break
     }
-  }
-  return $load
-}
-
-# New strap pairs on a layer. Each base pair is a VSS strap and a VDD strap side by side; a new
-# pair keeps their widths and spacing, and is moved by whole tracks from the half pitch to where
-# its band, widened by the clearance, holds the least clock wire, then the least other wire.
-set clearance [to_dbu 0.3]
-proc new_pairs {stripes layer horizontal loads clock_loads} {
-  set layer_object [[ord::get_db_tech] findLayer $layer]
-  set track [$layer_object getPitch]
-  set spacing [$layer_object getSpacing]
-  set vss [strap_centres $stripes VSS $layer $horizontal]
-  set vdd [strap_centres $stripes VDD $layer $horizontal]
-  lassign [lindex [dict get $stripes VDD,$layer] 0] x0 y0 x1 y1
-  set width [expr {$horizontal ? $y1 - $y0 : $x1 - $x0}]
-  set offset [expr {[lindex $vdd 0] - [lindex $vss 0]}]
-  set low_bound [expr {$horizontal ? $::region_y0 : $::region_x0}]
-  set high_bound [expr {$horizontal ? $::region_y1 : $::region_x1}]
-  set pairs {}
-  foreach first [lrange $vss 0 end-1] second [lrange $vss 1 end] {
-    set middle [expr {($first + $second) / 2}]
-    if {$middle - $width < $low_bound || $middle + $offset + $width > $high_bound} {
-      continue
-    }
-    # The pair may stand anywhere that leaves 2 um to the base pairs on either side
-    set reach [expr {int(($second - $first - $offset - 2 * $width) / 2 - [to_dbu 2.0]) / $track}]
-    set best {}
-    for {set step -$reach} {$step <= $reach} {incr step} {
-      set centre [expr {$middle + $step * $track}]
-      set low [expr {$centre - $width / 2 - $spacing}]
-      set high [expr {$centre + $offset + $width / 2 + $spacing}]
-      set clock [band_load $clock_loads [expr {$low - $::clearance}] [expr {$high + $::clearance}]]
-      set load [band_load $loads $low $high]
-      set cost [list $clock $load [expr {abs($step)}]]
-      if {$best eq "" || [cost_less $cost [lrange $best 0 2]]} {
-        set best [list {*}$cost $centre $step]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-    lassign $best clock load distance centre step
-    if {$clock > 0} {
-      puts "ECO straps: no band without clock wire near the $layer half pitch at [format %.3f [to_um $middle]] um"
+    if {$driver eq ""} {
+      break
     }
-    puts [format "ECO straps: %s pair at %.3f um (half pitch %+d tracks), %.1f um2 of signal wire in its band" \
-      $layer [to_um $centre] $step [expr {[to_um $load] * [to_um $::row]}]]
-    lappend pairs [list $centre [expr {$centre + $offset}] $width]
+    set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    set clock_inputs [lmap pin $inputs { expr {[[$pin getMTerm] getSigType] eq "CLOCK" ? $pin : [continue]} }]
+    set next [lindex [expr {[llength $clock_inputs] > 0 ? $clock_inputs : $inputs}] 0]
+    set net [expr {$next eq "" ? "NULL" : [$next getNet]}]
   }
-  return $pairs
+  return $nets
 }
 
-# Order of two costs: clock wire first, then other signal wire, then distance from the half pitch
-proc cost_less {first second} {
-  foreach a $first b $second {
-    if {$a != $b} {
-      return [expr {$a < $b}]
+proc register_clock_nets {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set nets {}
+  foreach other [[$iterm getInst] getITerms] {
+    if {[[$other getMTerm] getSigType] eq "CLOCK"} {
+      lappend nets {*}[clock_tree_nets $other]
     }
   }
-  return 0
+  return $nets
 }
 
-set m6_boxes [signal_boxes M6]
-set m7_boxes [signal_boxes M7]
-set m6_pairs [new_pairs $stripes M6 1 [row_loads $m6_boxes 1 0] [row_loads $m6_boxes 1 1]]
-set m7_pairs [new_pairs $stripes M7 0 [row_loads $m7_boxes 0 0] [row_loads $m7_boxes 0 1]]
+set critical [dict create]
+foreach side {max min} margin [list $setup_margin $hold_margin] {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$worst + $margin}]]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set net [[get_property $point pin] net]
+      if {$net ne "NULL"} {
+        dict set critical [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+    foreach name [concat [register_clock_nets [get_property $end startpoint]] [register_clock_nets [get_property $end endpoint]]] {
+      dict set critical $name 1
+    }
+  }
+  puts [format "ECO straps: %d endpoints within %d ps of the worst %s slack of %.2f ps" [llength $ends] $margin \
+    [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+}
+puts "ECO straps: [dict size $critical] critical nets"
+
+# Keep-outs of the new straps on their own layer. No signal wire is moved: a strap keeps 0.1 um,
+# more than the wide metal spacing, from every signal wire and via. A strap keeps 1 um from clock
+# wires, since one that ran beside a clock trunk added up to 0.9 fF to it (run r13).
+set signal_clearance [to_dbu 0.1]
+set clock_clearance [to_dbu 1.0]
+set layer_boxes [dict create M6 [signal_boxes M6] M7 [signal_boxes M7]]
+set keepouts [dict create M6 {} M7 {}]
+foreach layer {M6 M7} horizontal {1 0} {
+  foreach box [dict get $layer_boxes $layer] {
+    lassign $box x0 y0 x1 y1 net
+    set clearance [expr {[$net getSigType] eq "CLOCK" ? $clock_clearance : $signal_clearance}]
+    if {$horizontal} {
+      dict lappend keepouts $layer [list [expr {$y0 - $clearance}] [expr {$y1 + $clearance}] \
+        [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+    } else {
+      dict lappend keepouts $layer [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}] \
+        [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]]
+    }
+  }
+}
+
+# Critical nets keep 0.5 um from the straps in plan view, on every layer
+set critical_clearance [to_dbu 0.5]
+set shape [odb::dbShape]
+foreach name [dict keys $critical] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set x0 [expr {[$shape xMin] - $critical_clearance}]
+    set y0 [expr {[$shape yMin] - $critical_clearance}]
+    set x1 [expr {[$shape xMax] + $critical_clearance}]
+    set y1 [expr {[$shape yMax] + $critical_clearance}]
+    if {$x1 < $region_x0 - [to_dbu 4.0] || $x0 > $region_x1 + [to_dbu 4.0] || $y1 < $region_y0 - [to_dbu 4.0] || $y0 > $region_y1 + [to_dbu 4.0]} {
+      continue
+    }
+    dict lappend keepouts M6 [list $y0 $y1 $x0 $x1]
+    dict lappend keepouts M7 [list $x0 $x1 $y0 $y1]
+  }
+}
+
+# Keep-outs by bins of 1 um across the strap direction, so that a band looks only at its own
+set bin [to_dbu 1.0]
+set binned [dict create]
+foreach layer {M6 M7} {
+  foreach keepout [dict get $keepouts $layer] {
+    lassign $keepout low high
+    for {set index [expr {$low / $bin}]} {$index <= $high / $bin} {incr index} {
+      dict lappend binned $layer,$index $keepout
+    }
+  }
+}
+
+# Parts of a strap between start and end, across from low to high, that are clear of keep-outs
+proc clear_parts {layer low high start end} {
+  set blocked {}
+  for {set index [expr {$low / $::bin}]} {$index <= $high / $::bin} {incr index} {
+    if {![dict exists $::binned $layer,$index]} {
+      continue
+    }
+    foreach keepout [dict get $::binned $layer,$index] {
+      lassign $keepout across_low across_high along_low along_high
+      if {$across_high > $low && $across_low < $high && $along_high > $start && $along_low < $end} {
+        lappend blocked [list $along_low $along_high]
+      }
+    }
+  }
+  set parts {}
+  set from $start
+  foreach interval [lsort -integer -index 0 -unique $blocked] {
+    lassign $interval along_low along_high
+    if {$along_low > $from} {
+      lappend parts [list $from $along_low]
+    }
+    set from [expr {max($from, $along_high)}]
+  }
+  if {$from < $end} {
+    lappend parts [list $from $end]
+  }
+  return $parts
+}
+
+# Vias sit where a new strap crosses a strap of its own net on the layer next to it
+proc crossing {horizontal_box vertical_box} {
+  lassign $horizontal_box hx0 hy0 hx1 hy1
+  lassign $vertical_box vx0 vy0 vx1 vy1
+  if {$vx0 < $hx0 || $vx1 > $hx1 || $hy0 < $vy0 || $hy1 > $vy1} {
+    return {}
+  }
+  list [expr {($vx0 + $vx1) / 2}] [expr {($hy0 + $hy1) / 2}]
+}
+
+# A part is kept only where it crosses a strap of its own net on the layer that feeds it (M5 under
+# M6, M8 over M7), so that no part is left without a via
+proc fed_parts {net_name layer horizontal centre width start end} {
+  set low [expr {$centre - $width / 2}]
+  set high [expr {$centre + $width / 2}]
+  set feeders [dict get $::stripes $net_name,[expr {$layer eq "M6" ? "M5" : "M8"}]]
+  set kept {}
+  foreach part [clear_parts $layer $low $high $start $end] {
+    lassign $part from to
+    set box [expr {$horizontal ? [list $from $low $to $high] : [list $low $from $high $to]}]
+    foreach feeder $feeders {
+      if {[expr {$horizontal ? [crossing $box $feeder] : [crossing $feeder $box]}] ne ""} {
+        lappend kept $box
+        break
+      }
+    }
+  }
+  return $kept
+}
+
+proc along_length {boxes horizontal} {
+  set length 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    incr length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+  }
+  return $length
+}
 
 # Extent of the new straps: that of the base straps of the same net and layer at the region
 proc base_extent {stripes net layer horizontal} {
@@ -204,83 +304,79 @@ proc base_extent {stripes net layer horizontal} {
     if {$across < $bound_low || $across > $bound_high} {
       continue
     }
-    set start [expr {$horizontal ? $x0 : $y0}]
-    set end [expr {$horizontal ? $x1 : $y1}]
-    lappend low $start
-    lappend high $end
+    lappend low [expr {$horizontal ? $x0 : max($y0, $::region_y0)}]
+    lappend high [expr {$horizontal ? $x1 : $y1}]
   }
   list [tcl::mathfunc::max {*}$low] [tcl::mathfunc::min {*}$high]
+}
+
+# New strap pairs on a layer. Each base pair is a VSS strap and a VDD strap side by side; a new
+# pair keeps their widths and spacing, and is moved by whole tracks from the half pitch, at least
+# 2 um from the base pairs, to where the most of it stays clear of the keep-outs, and then to the
+# nearest place to the half pitch.
+proc new_pairs {layer horizontal} {
+  set track [[[ord::get_db_tech] findLayer $layer] getPitch]
+  set vss [strap_centres $::stripes VSS $layer $horizontal]
+  set vdd [strap_centres $::stripes VDD $layer $horizontal]
+  lassign [lindex [dict get $::stripes VDD,$layer] 0] x0 y0 x1 y1
+  set width [expr {$horizontal ? $y1 - $y0 : $x1 - $x0}]
+  set offset [expr {[lindex $vdd 0] - [lindex $vss 0]}]
+  lassign [base_extent $::stripes VSS $layer $horizontal] vss_start vss_end
+  lassign [base_extent $::stripes VDD $layer $horizontal] vdd_start vdd_end
+  set low_bound [expr {$horizontal ? $::region_y0 : $::region_x0}]
+  set high_bound [expr {$horizontal ? $::region_y1 : $::region_x1}]
+  set boxes {}
+  foreach first [lrange $vss 0 end-1] second [lrange $vss 1 end] {
+    set middle [expr {($first + $second) / 2}]
+    if {$middle - $width < $low_bound || $middle + $offset + $width > $high_bound} {
+      continue
+    }
+    set reach [expr {int(($second - $first - $offset - 2 * $width) / 2 - [to_dbu 2.0]) / $track}]
+    set best {}
+    for {set step -$reach} {$step <= $reach} {incr step} {
+      set centre [expr {$middle + $step * $track}]
+      set vss_parts [fed_parts VSS $layer $horizontal $centre $width $vss_start $vss_end]
+      set vdd_parts [fed_parts VDD $layer $horizontal [expr {$centre + $offset}] $width $vdd_start $vdd_end]
+      set length [expr {[along_length $vss_parts $horizontal] + [along_length $vdd_parts $horizontal]}]
+      if {$best eq "" || $length > [lindex $best 0] || ($length == [lindex $best 0] && abs($step) < abs([lindex $best 1]))} {
+        set best [list $length $step $vss_parts $vdd_parts]
+      }
+    }
+    lassign $best length step vss_parts vdd_parts
+    set full [expr {($vss_end - $vss_start) + ($vdd_end - $vdd_start)}]
+    puts [format "ECO straps: %s pair at %.3f um (half pitch %+d tracks), %.1f of %.1f um in %d parts" \
+      $layer [to_um [expr {$middle + $step * $track}]] $step [to_um $length] [to_um $full] \
+      [expr {[llength $vss_parts] + [llength $vdd_parts]}]]
+    foreach part $vss_parts {
+      lappend boxes [list VSS {*}$part]
+    }
+    foreach part $vdd_parts {
+      lappend boxes [list VDD {*}$part]
+    }
+  }
+  return $boxes
 }
 
 # Straps
 set new_shapes {}
 set added [dict create]
-foreach {layer horizontal pairs} [list M6 1 $m6_pairs M7 0 $m7_pairs] {
+foreach layer {M6 M7} horizontal {1 0} {
   set layer_object [$tech findLayer $layer]
-  foreach pair $pairs {
-    lassign $pair vss_centre vdd_centre width
-    foreach net_name {VSS VDD} centre [list $vss_centre $vdd_centre] {
-      set net [$block findNet $net_name]
-      lassign [base_extent $stripes $net_name $layer $horizontal] start end
-      if {$horizontal} {
-        set box [list $start [expr {$centre - $width / 2}] $end [expr {$centre + $width / 2}]]
-      } else {
-        set box [list [expr {$centre - $width / 2}] [expr {max($start, $::region_y0)}] [expr {$centre + $width / 2}] $end]
-      }
-      set swire [odb::dbSWire_create $net ROUTED]
-      odb::dbSBox_create $swire $layer_object {*}$box STRIPE
-      dict lappend stripes $net_name,$layer $box
-      dict lappend added $net_name,$layer $box
-      lappend new_shapes [list $layer {*}$box]
-    }
+  foreach part [new_pairs $layer $horizontal] {
+    set box [lassign $part net_name]
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire $layer_object {*}$box STRIPE
+    dict lappend added $net_name,$layer $box
+    lappend new_shapes [list $layer {*}$box]
   }
-}
-
-# M9 straps in the region, widened on both sides to 1.96 um. M8 keeps its width, since it lies
-# right over the clock trunks on M7 and a wider M8 slows them.
-foreach layer {M9} horizontal {0} {
-  set layer_object [$tech findLayer $layer]
-  set widened 0
   foreach net_name {VSS VDD} {
-    set net [$block findNet $net_name]
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach box [dict get $stripes $net_name,$layer] {
-      lassign $box x0 y0 x1 y1
-      if {$x1 <= $::region_x0 || $x0 >= $::region_x1 || $y1 <= $::region_y0 || $y0 >= $::region_y1} {
-        continue
-      }
-      set grow [expr {([to_dbu 1.96] - ($horizontal ? $y1 - $y0 : $x1 - $x0)) / 2}]
-      if {$grow <= 0} {
-        continue
-      }
-      # A strap that ends just past the region is widened to its end, since a step of a few
-      # nanometres in its edge breaks the minimum step rule
-      set reach [to_dbu 1.0]
-      if {$horizontal} {
-        set start [expr {$x0 > $::region_x0 - $reach ? $x0 : $::region_x0}]
-        set end [expr {$x1 < $::region_x1 + $reach ? $x1 : $::region_x1}]
-        set box [list $start [expr {$y0 - $grow}] $end [expr {$y1 + $grow}]]
-      } else {
-        set start [expr {$y0 > $::region_y0 - $reach ? $y0 : $::region_y0}]
-        set end [expr {$y1 < $::region_y1 + $reach ? $y1 : $::region_y1}]
-        set box [list [expr {$x0 - $grow}] $start [expr {$x1 + $grow}] $end]
-      }
-      odb::dbSBox_create $swire $layer_object {*}$box STRIPE
-      incr widened
+    if {[dict exists $added $net_name,$layer]} {
+      dict lappend stripes $net_name,$layer {*}[dict get $added $net_name,$layer]
     }
   }
-  puts "ECO straps: $widened $layer straps widened"
 }
 
-# Vias where a new strap crosses a strap of its own net on the layer next to it
-proc crossing {horizontal_box vertical_box} {
-  lassign $horizontal_box hx0 hy0 hx1 hy1
-  lassign $vertical_box vx0 vy0 vx1 vy1
-  if {$vx0 < $hx0 || $vx1 > $hx1 || $hy0 < $vy0 || $hy1 > $vy1} {
-    return {}
-  }
-  list [expr {($vx0 + $vx1) / 2}] [expr {($hy0 + $hy1) / 2}]
-}
+# Vias
 set via_count 0
 foreach net_name {VSS VDD} {
   set net [$block findNet $net_name]
@@ -323,26 +419,19 @@ foreach net_name {VSS VDD} {
 }
 puts "ECO straps: $via_count vias"
 
-# Signal nets that the new M6 and M7 shapes meet, with a spacing margin, lose their wires and are
-# routed again
-set margin_dbu [to_dbu 0.1]
+# No signal wire may come within 0.1 um of a new strap. The keep-outs see to that, and this stops
+# the edit where they did not, since the ECO routes nothing again.
 set touched {}
 foreach shape $new_shapes {
   lassign $shape layer x0 y0 x1 y1
-  set boxes [expr {$layer eq "M6" ? $m6_boxes : $m7_boxes}]
-  foreach box $boxes {
+  foreach box [dict get $layer_boxes $layer] {
     lassign $box bx0 by0 bx1 by1 net
-    if {$bx1 > $x0 - $margin_dbu && $bx0 < $x1 + $margin_dbu && $by1 > $y0 - $margin_dbu && $by0 < $y1 + $margin_dbu} {
-      dict set touched $net 1
+    if {$bx1 > $x0 - $signal_clearance && $bx0 < $x1 + $signal_clearance && $by1 > $y0 - $signal_clearance && $by0 < $y1 + $signal_clearance} {
+      dict set touched [$net getName] 1
     }
   }
 }
-set clock_nets {}
-foreach net [dict keys $touched] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [$net getName]
-  }
-  odb::dbWire_destroy [$net getWire]
-  lappend ::eco_nets $net
+if {[dict size $touched] > 0} {
+  error "the straps come within 0.1 um of the signal nets [join [dict keys $touched] {, }]"
 }
-puts "ECO straps: [llength $new_shapes] straps, [dict size $touched] signal nets to route again, [llength $clock_nets] of them clock nets [join $clock_nets {, }]"
+puts "ECO straps: [llength $new_shapes] strap parts, no signal wire moved"

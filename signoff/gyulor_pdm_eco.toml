@@ -11,7 +11,7 @@ gds = "build/eco/results/final.gds"
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["logic", "placement", "pins", "outline"]
-reason = "the hot-spot straps are a metal-only change: supply straps and vias are added and the signal nets that they displace are routed again"
+reason = "the hot-spot straps are a metal-only change: supply straps and vias are added, and no signal wire moves"
 
 # The ECO may cost no timing: every mode keeps at least the worst setup and hold slack of the
 # frozen layout, as the block's own configuration measured it (run r10, ns)
