@@ -10,8 +10,10 @@ SYNTHESIZE = SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_O
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Layout: the flow/ scripts run in the router's Tcl shell
+# Layout: the flow/ scripts run in the router's Tcl shell, and the stages from the clock tree on
+# take the router's own commands from the procedures of LAYOUT_PROCS
 LAYOUT = laypnr -exit
+LAYOUT_PROCS = tools/layout.tcl
 
 # Equivalence of the last netlist with the RTL, scan outputs off and scan enable held at 0
 EQUIVALENCE_INPUTS = tools/eqcheck_run.py tools/eqcheck_job.yaml.in
