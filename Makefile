@@ -37,6 +37,7 @@ export FLOW_SDC
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_RESULTS := $(RESULTS)
+export FLOW_TOOL_PROCS := $(LAYOUT_PROCS)
 
 .PHONY: ci model-test sram-wrapper-test function-checks early-check synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
 
@@ -165,7 +166,7 @@ $(RESULTS)/place.png: $(RESULTS)/place.def flow/image.tcl
 # Layout from the clock tree on: both corners' views, slow and fast, with the macro's view in each
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-LATE_SCRIPTS := flow/setup.tcl flow/corners.tcl
+LATE_SCRIPTS := flow/setup.tcl flow/corners.tcl $(LAYOUT_PROCS)
 
 .PHONY: cts route eco final gds final-image views signoff-layout power-sources ir-map
 

@@ -12,6 +12,9 @@ foreach lib $::env(FLOW_FAST_LIBS) {
 set ::env(FLOW_LIBS) {}
 source [file join [file dirname [info script]] setup.tcl]
 
+# Steps that the router runs with commands of its own
+source $::env(FLOW_TOOL_PROCS)
+
 # The clock gates stay the kit cell that the RTL instantiates, which the netlist simulations model
 set_dont_use {ICG*}
 

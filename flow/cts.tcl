@@ -38,7 +38,7 @@ set_wire_rc -clock -layer M5
 # macros: without it the builder puts them on a short tree of their own, about 170 ps ahead of
 # the registers, and their inputs then need many hold cells.
 set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -max_slew 50 -max_skew 50
+build_clock_trees $clock_buffer 50 50
 report_cts -out_file $reports/cts.txt
 
 # Balance of the two trees

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 set results $::env(FLOW_RESULTS)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 set summary [open $reports/eco.txt w]
 
 # Cells with their masters and places, to tell later what the ECO changed
@@ -64,11 +64,11 @@ if {[llength $unbuffered] > 0 && !$::eco_repair} {
 
 # Timing on the routed wires, at both corners. The look is taken back, so that a design that needs
 # nothing leaves this stage as it came.
-begin_trial
-extract_parasitics -for_timing
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-end_trial -undo
+run_and_undo {
+  extract_for_timing
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
 puts $summary [format "setup_wns_ps_before %.1f" $setup_worst]
 puts $summary [format "hold_wns_ps_before %.1f" $hold_worst]
 
@@ -97,7 +97,7 @@ if {$needs_repair && $::eco_repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -route_args [list -output_drc $reports/eco_route_drc.rpt]
+  repair_on_routed_wires 0 $hold_margin $reports/eco_route_drc.rpt
 
   # Fill again, then route what the edits and repair left without wires
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 
 proc elapsed {start} { expr {([clock milliseconds] - $start) / 1000.0} }
 set times [open $reports/times.txt w]
@@ -43,7 +43,7 @@ puts $times "detailed_route_s [elapsed $start]"
 
 # Repair on extracted wires, routed again each round
 set start [clock milliseconds]
-repair_routed_timing -setup_margin 0 -hold_margin 5 -route_args [list -output_drc $reports/route_drc.rpt]
+repair_on_routed_wires 0 5 $reports/route_drc.rpt
 puts $times "repair_routed_timing_s [elapsed $start]"
 
 # Antennas: the kit states no rules, so this must find nothing
@@ -57,7 +57,7 @@ global_connect
 check_placement -verbose -report_file_name $reports/check_placement_filled.txt
 
 # Routing faults, counted afresh on the filled design
-detailed_route -check_only -output_drc $reports/drc.rpt
+count_routing_faults $reports/drc.rpt
 lassign [routing_markers $reports/drc.rpt] violations notch_markers
 puts $times "drc_violations $violations"
 puts $times "notch_pin_markers $notch_markers"
@@ -69,7 +69,7 @@ write_db $::env(FLOW_RESULTS)/route.odb
 write_def $::env(FLOW_RESULTS)/route.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing
 timing_summary $reports/timing.txt
 if {$violations > 0} {
   error "$violations routing violations remain, see drc.rpt"
