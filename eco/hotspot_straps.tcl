@@ -170,7 +170,7 @@ puts "ECO straps: [dict size $critical] critical nets"
 
 # Keep-outs of the new straps on their own layer. No signal wire is moved: a strap keeps 0.1 um,
 # more than the wide metal spacing, from every signal wire and via. A strap keeps 1 um from clock
-# wires, since one that ran beside a clock trunk added up to 0.9 fF to it (run r13).
+# wires, since one that ran beside a clock trunk added up to 0.9 fF to it (run r11).
 set signal_clearance [to_dbu 0.1]
 set clock_clearance [to_dbu 1.0]
 set layer_boxes [dict create M6 [signal_boxes M6] M7 [signal_boxes M7]]
