@@ -140,10 +140,9 @@ The IR sign-off feeds each rail at points on the M9 straps under these pads
 (``make power-sources`` lists them) and assumes an ideal supply at each point.
 
 M8 (horizontal) and M9 (vertical) form a mesh of 1.6 um straps at an 8 um
-pitch for each net. The hot-spot ECO widened the M9 straps over the upper leg
-(from y = 202.8 um up) to 1.96 um and added M6 and M7 straps below them. The
-LEF gives the M9 pins at their base width of 1.6 um, and the widened parts lie
-under its M9 obstruction.
+pitch for each net. The hot-spot ECO added M6 and M7 straps over the upper
+leg (from y = 202.8 um up) and left M8 and M9 as they were, so the LEF's M9
+pins are the straps as drawn.
 
 .. list-table::
    :header-rows: 1

@@ -610,23 +610,28 @@ Hot-spot straps. The hot-spot straps are a late, metal-only ECO on the routed
 database (``eco/hotspot_straps.tcl``, ``make handoff``). Over the upper leg and
 one base pitch below the waist it adds an M6 and an M7 pair between each two
 pairs of the base grid, which halves both pitches there, with the vias down to
-M5 and up to M8, and widens the M9 straps there to 1.96 um, just under the
-2 um that the rules allow. M8 keeps its width, because it lies right over the
-clock trunks on M7. Each new M6 or M7 pair stands at least 2 um from the base
-pairs, where its band, widened by 0.3 um, holds no clock wire if such a place
-exists, and otherwise the least, then the least other signal wire, and then
-nearest the half pitch. The signal nets that a new strap meets are routed
-again, so no cell moves. Halving M6 and M7 cuts the run along M5 and M6 to
-5.4 um and the current in each strap by half, which the estimates of r06 put
-at about 10 mV of the upper leg's drop.
+M5 and up to M8. M6 and M7 also carry signals, and the specification allows
+the late straps no cost in timing, so the straps move no wire and keep off the
+nets that set the worst slack. Each strap is cut into the parts that keep
+0.1 um from every signal wire of its layer, 1 um from every clock wire of its
+layer, and 0.5 um in plan view from any wire of a critical net. The critical
+nets are found by timing the frozen layout at both corners: the data nets of
+the endpoints within 5 ps of the worst setup slack and 1 ps of the worst hold
+slack, and the clock nets from the port to their registers. A part stays only
+where it crosses a strap of its own net on M5 or M8, so that it has vias. Each
+pair stands at least 2 um from the base pairs, where the most of it is kept,
+and then nearest the half pitch. Halving M6 and M7 shortens the current's run
+along M5 and M6 and halves the current in each strap, which the estimates of
+r06 put at about 10 mV of the upper leg's drop.
 
-Result. With the straps the drop is 1.97% (13.8 mV) on VDD and 2.07%
-(14.5 mV) on VSS at 66.9 mW (run r12), against 2.80% and 2.48% before them
-(r10), which leaves 0.33% of the 2.4% in hand. The straps take M6 and M7
-tracks only in their own bands, 28 straps of about 65 um to 245 um, and 123
-signal nets are routed again, eight of them leaf or branch nets of the clock
-trees (the sign-off's frozen check counts 140 nets with new wiring). Their worst slack moves by less than 0.1 ps in every mode (r12),
-which is still a loss against the frozen layout, and stands open.
+Result. With the straps the drop is 2.10% (14.7 mV) on VDD and 2.08%
+(14.5 mV) on VSS at 66.9 mW (run r14), against 2.80% and 2.48% before them
+(r10), which leaves 0.29% of the 2.4% in hand. 1,811 um of the 2,875 um of
+strap that the pairs would have at full length stands, in 158 parts with 450
+vias. No signal net is routed again, and the worst setup and hold slack of
+every mode equal those of the frozen layout to the picosecond's thousandth
+(r14). The worst VDD pin lies beside the leaf clock buffers of the gradient
+unit, whose nets are critical and so get the fewest straps.
 
 Power-virus workload
 --------------------

@@ -165,3 +165,14 @@ macros' timing is an estimate.
      - 0
      - 0
      - r13_release.rst
+   * - r14
+     - 5390314 (hand-off)
+     - sign-off slack, power, drop, goals
+     - 49,732
+     - 9,571 (placed)
+     - +31.3
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 (router)
+     - r14_straps_keep_the_critical_nets.rst
