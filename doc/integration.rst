@@ -244,8 +244,8 @@ with the SDC, and none of the views was read into a chip-level placement.
 Figures of the hand-off database
 --------------------------------
 
-These figures were measured on the hand-off database of the release run r13
-(commit 08dcee7) and are renewed with each hand-off. Clock figures come from
+These figures were measured on the hand-off database of the release run r15
+(commit ddfc230) and are renewed with each hand-off. Clock figures come from
 the project's clock check (``make check-clock-tree``, functional mode): the
 late arrival of the rising edge at every register clock pin, with the 5%
 derate, against the specification's limits of 350 ps (``core_clk``), 420 ps
@@ -261,32 +261,32 @@ derate, against the specification's limits of 350 ps (``core_clk``), 420 ps
      - ``lite_clk`` skew
      - skew between the clocks
    * - SS
-     - 252.9 to 277.7 ps
-     - 24.8 ps
+     - 252.0 to 277.5 ps
+     - 25.4 ps
      - 262.9 to 267.5 ps
      - 4.5 ps
-     - 11.5 ps
+     - 11.2 ps
    * - TT
-     - 184.7 to 207.9 ps
-     - 23.2 ps
+     - 184.1 to 207.7 ps
+     - 23.6 ps
      - 197.2 to 201.0 ps
      - 3.8 ps
      - 8.6 ps
    * - FF
-     - 145.8 to 169.6 ps
-     - 23.9 ps
+     - 145.3 to 169.5 ps
+     - 24.2 ps
      - 160.0 to 163.9 ps
      - 3.9 ps
-     - 8.1 ps
+     - 8.0 ps
 
 The mean arrival at the registers, from which the port budgets count, is
-243.3 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 141.5 and
-151.8 ps at FF (the hand-off ECO's timing report of r13, midway between the
+242.7 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 141.1 and
+151.8 ps at FF (the hand-off ECO's timing report of r15, midway between the
 early and late arrival).
 
 Worst slack with the handed-off SDC, read back with the netlist and SPEF of
-the first hand-off database (run r11, before the straps were kept clear of
-clock wires) (ps):
+the first hand-off database (run r11, whose straps moved signal wires), in ps.
+It was not repeated on the r15 database:
 
 .. list-table::
    :header-rows: 1
@@ -312,5 +312,5 @@ clock wires) (ps):
      - 249.9
      - 10.5
 
-The sign-off's own checks of the r13 hand-off database, its timing, power,
-drop, DRC and LVS among them, are in the release record r13.
+The sign-off's own checks of the r15 hand-off database, its timing, power,
+drop, DRC and LVS among them, are in the release record r15.

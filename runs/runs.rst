@@ -176,3 +176,14 @@ macros' timing is an estimate.
      - 0
      - 0 (router)
      - r14_straps_keep_the_critical_nets.rst
+   * - r15
+     - ddfc230 (clean checkout)
+     - make signoff, release run of the hand-off database
+     - 49,732
+     - 9,571 (placed)
+     - +31.3
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - r15_release.rst

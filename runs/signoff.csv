@@ -27,11 +27,11 @@ gyulor_pdm-eco,core_area_um2,64556.4
 gyulor_pdm-eco,die_area_um2,67122.5
 gyulor_pdm-eco,excepted_endpoints,16
 gyulor_pdm-eco,exceptions,12
-gyulor_pdm-eco,hold_slack_ns,0.009859
+gyulor_pdm-eco,hold_slack_ns,0.009905
 gyulor_pdm-eco,max_delays_ns,2.727
 gyulor_pdm-eco,period_ns,0.909
-gyulor_pdm-eco,power_mw,66.8694
-gyulor_pdm-eco,setup_slack_ns,0.031184
+gyulor_pdm-eco,power_mw,66.8617
+gyulor_pdm-eco,setup_slack_ns,0.031265
 gyulor_pdm-eco,synth_cells,49732
 gyulor_pdm-eco,timed_endpoints,84594
-gyulor_pdm-eco,wire_length_um,564833
+gyulor_pdm-eco,wire_length_um,564800

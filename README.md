@@ -11,15 +11,16 @@ about 50,000 cells and twelve 256 x 128 SRAM macros holding six lines of up to
 
 <img src="runs/layout.png" alt="routed hand-off layout" width="90">
 
-The picture is the routed hand-off layout (run r13): the L outline with its
+The picture is the routed hand-off layout (run r15): the L outline with its
 northwest quarter left to the sensor receiver, the two rows of six line-buffer
 macros in the lower leg and the pixel pipeline in the upper leg.
-`runs/r13_layout.png` is the same layout about 600 pixels tall.
+`runs/r15_layout.png` is the same layout about 600 pixels tall.
 
 ## Targets
 
-Figures of the hand-off database come from the release run r13 (commit
-08dcee7, rebuilt from a clean checkout) unless the row names another run.
+Figures of the hand-off database come from the release run r15 (commit
+ddfc230, rebuilt from a clean checkout) unless the row names another run.
+Later commits change documents and one comment of the ECO script only.
 The hand-off database is the block's final layout with the hot-spot straps of
 `eco/`, and `signoff/gyulor_pdm_eco.toml` is the configuration that signs it
 off; `signoff/gyulor_pdm.toml` checks the block as the flow builds it, before
@@ -27,58 +28,63 @@ the straps.
 
 | target (statement of work) | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r13, bench `test=workload` | 08dcee7 |
-| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r13, bench `test=workload` | 08dcee7 |
-| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r13 | d8d00d2, 08dcee7 |
-| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.18 ps worst (func and mbist); 0.08 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
-| hold, every mode, SS and FF | 8 ps uncertainty | +9.86 ps worst (every mode, FF); 0.05 ps below the frozen layout: **open** | r13, r12 | 08dcee7, 36c5dac |
-| clock skew | 80 ps | 23.3 ps (sign-off); 24.8 ps core, 4.5 ps lite, 11.5 ps between them at SS (own check) | r13 | 08dcee7 |
-| insertion delay | 350 ps core, 420 ps lite | at most 277.7 ps core, 267.5 ps lite at SS (own check) | r13 | 08dcee7 |
-| modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r13 | 08dcee7 |
-| SLVT share | at most 25% of instances | 0% | r13, own check | 08dcee7 |
-| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r13 | 08dcee7 |
-| pin edges | input on the notch, output east, register and test south | as required | floorplan check | 08dcee7 |
-| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r13 | 08dcee7 |
-| power at the power virus | (for the drop) | 66.9 mW, of which 18.0 mW in the 12 macros at 1.5 mW each | r13 | 08dcee7 |
-| static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 1.97% (13.8 mV) VDD, 2.07% (14.5 mV) VSS | r13 (before the straps: 2.80% VDD, 2.48% VSS, r10) | 08dcee7, d273855 |
-| memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r13, own checks | 08dcee7 |
+| throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | r15, bench `test=workload` | ddfc230 |
+| latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles | r15, bench `test=workload` | ddfc230 |
+| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | r02, r15 | d8d00d2, ddfc230 |
+| setup, every mode, SS 0.63 V 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +31.265 ps worst (func and mbist), +1,546.3 ps (shift), equal to the frozen layout | r15 | ddfc230 |
+| hold, every mode, SS and FF | 8 ps uncertainty | +9.905 ps worst (every mode, FF), equal to the frozen layout; +30.2 ps at SS | r15 | ddfc230 |
+| clock skew | 80 ps | 23.5 ps (sign-off); 25.4 ps core, 4.5 ps lite, 11.2 ps between them at SS (own check) | r15 | ddfc230 |
+| insertion delay | 350 ps core, 420 ps lite | at most 277.5 ps core, 267.5 ps lite at SS (own check) | r15 | ddfc230 |
+| modes | func, shift, mbist | all timed at SS, TT and FF; 54 of 54 slack items pass | r15 | ddfc230 |
+| SLVT share | at most 25% of instances | 0% | r15, own check | ddfc230 |
+| outline | L, bounding box about 3:1, starting utilization 52% | 149.58 x 448.74 um (67,123 um2, fixed at RTL freeze), 51.9% at the floorplan, 56.1% final | r15 | ddfc230 |
+| pin edges | input on the notch, output east, register and test south | as required | floorplan check | ddfc230 |
+| signal layers | M1 to M7, M8 and M9 power only | as required, 0 router violations, DRC and LVS pass | r15 | ddfc230 |
+| power at the power virus | (for the drop) | 66.9 mW, of which 18.2 mW is counted in the 12 macros | r15 | ddfc230 |
+| static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 2.10% (14.7 mV) VDD, 2.08% (14.5 mV) VSS | r15, r14 (before the straps: 2.80% VDD, 2.48% VSS, r10) | ddfc230, d273855 |
+| memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r15, own checks | ddfc230 |
 | power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r12) | 86692da, 36c5dac |
 
 ## Status
 
-**Release 1.0 is not signed off.** The release run r13 (commit 08dcee7, from
-a clean checkout, `signoff run signoff/gyulor_pdm_eco.toml --release`) ends
-in SIGNOFF FAIL with 29 checks passed and one failed, the hand-off
-configuration's own goals. Every other check of the hand-off database passes: the
-specification's static drop, timing in every mode and corner, DRC, LVS,
-equivalence, the frozen table and the rest. The goals ask that the hot-spot
-ECO cost no slack against the frozen layout, and the straps cost 0.08 ps of
-setup and 0.05 ps of hold (run r12): they stand in `signoff/pending` with the
-three attempts made. The block's own configuration is open on its drop alone
-(2.80% and 2.48% before the straps, run r10), which the ECO closes.
+**The hand-off database is signed off.** The release run r15 (commit
+ddfc230, from a clean checkout, `signoff run signoff/gyulor_pdm_eco.toml
+--release`) ends in SIGNOFF PASS with 30 checks passed and nothing open: the
+specification's static drop, timing in every mode and corner, the ECO's own
+goals of no lost slack, DRC, LVS, equivalence, the frozen table, the locked
+limits and the recorded figures among them. The project's own checks pass on
+the same database. `signoff/gyulor_pdm_eco.toml` is the configuration that
+signs off the hand-off.
 
 Closed: the specification and reference model, the RTL (frozen at 86692da),
 the testbench (twelve runs, 99% of lines and branches, 28 of 30 and 20 of 20
 mutants, BIST with a fault in each macro), constraints by mode, the layout
-with the outline held at the frozen figure, the hand-off ECO and its views,
-the power-virus stimulus and its measurement, the integration notes, and the
-project's own checks on the hand-off database, which all pass.
+with the outline held at the frozen figure, the hand-off ECO with its own
+goals, its views, the power-virus stimulus and its measurement, the
+integration notes, and the project's own checks on the hand-off database,
+which all pass.
 
-Open, with its best figure and cause:
+The block's own configuration, `signoff/gyulor_pdm.toml`, checks the layout
+as the flow builds it, before the straps. It passes every check but the static
+drop (2.80% VDD, 2.48% VSS, runs r10 and r15), which stands in
+`signoff/pending` with the ECO that closes it. That is by design: the straps
+are a late ECO on the frozen layout.
 
-* ECO goals `*_slack_*`: worst setup +31.18 ps against +31.27 ps frozen, worst
-  hold +9.86 ps against +9.91 ps frozen (r12). The new M6 and M7 straps and
-  the nets that they displace add up to about a femtofarad to the clock
-  trunks of `u_polarization` and the routes of `u_gradient`, and the paths
-  that lose have no data cell left to swap for a faster or slower twin.
+Open or not checked, none of them a target of the statement of work: mutants 6
+and 17 survive, since neither changes anything observable under the resets
+that the specification allows; the macro's timing and power rest on a
+typical-only fakeram view without a layout, so those figures are estimates;
+the handed-off SDC was last read back with the netlist and SPEF on the r11
+database, and the power virus last measured on the hand-off netlist in r12.
 
-
-<img src="runs/r10_ir_before_VDD.png" alt="drop on VDD before" width="60"> <img src="runs/r10_ir_before_VSS.png" alt="drop on VSS before" width="60"> <img src="runs/r12_ir_after_VDD.png" alt="drop on VDD after" width="60"> <img src="runs/r12_ir_after_VSS.png" alt="drop on VSS after" width="60">
+<img src="runs/r10_ir_before_VDD.png" alt="drop on VDD before" width="60"> <img src="runs/r10_ir_before_VSS.png" alt="drop on VSS before" width="60"> <img src="runs/r14_ir_after_VDD.png" alt="drop on VDD after" width="60"> <img src="runs/r14_ir_after_VSS.png" alt="drop on VSS after" width="60">
 
 Static drop on VDD and VSS before the hot-spot straps (run r10, commit
-d273855: 19.6 and 17.3 mV) and after them (run r12, commit 36c5dac: 13.8 and
+d273855: 19.6 and 17.3 mV) and after them (run r14, commit 5390314: 14.7 and
 14.5 mV), on one scale from blue (none) to red (20 mV). The hot spot over the
-gradient and guide pipelines in the upper leg is gone.
+gradient and guide pipelines in the upper leg is gone. The straps move no
+signal wire and keep off the nets that set the worst slack, so every mode
+keeps the frozen layout's worst setup and hold slack (run r14).
 
 ## Layout of the repository
 
