@@ -125,13 +125,14 @@ Other tests
   On the hand-off netlist of run r11 the 16 chains hold 872 flops each (14
   chains), 873 (2 chains) and 143 (the lite_clk chain), so the core chains are
   balanced to one flop, and all 1,145 shift cycles compared without a wrong
-  bit, and again in the release run r13. Its bad case cuts a chain and must
+  bit, and again in the release runs r13 and r15. Its bad case cuts a chain and must
   be rejected.
 * The project's other own checks (``make own-checks``: reset outputs,
   memory BIST, utilization, SLVT share, clock trees in every corner and
   mode, latency, flat timing) read the hand-off database, and each has a bad
-  case that ``make own-checks-bad`` shows rejected. All passed on runs r11 and
-  r13, and every bad case was rejected on the hand-off database of r12.
+  case that ``make own-checks-bad`` shows rejected. All passed on runs r11, r13
+  and r15, and every bad case was rejected on the hand-off database of r12.
+  The bad cases were not run again on the r15 database.
 * The sign-off command's coverage check needs 90% of lines and branches and
   passes. Its mutation check, run alone on the twelve runs above, catches 28
   of 30 mutants over all modules (one more proved equivalent) and 20 of 20 in
