@@ -131,8 +131,9 @@ Other tests
   memory BIST, utilization, SLVT share, clock trees in every corner and
   mode, latency, flat timing) read the hand-off database, and each has a bad
   case that ``make own-checks-bad`` shows rejected. All passed on runs r11, r13
-  and r15, and every bad case was rejected on the hand-off database of r12.
-  The bad cases were not run again on the r15 database.
+  and r15, and every bad case was rejected on the hand-off databases of r12
+  and r15 (the r15 layout rebuilt in the working tree, byte for byte the
+  same).
 * The sign-off command's coverage check needs 90% of lines and branches and
   passes. Its mutation check, run alone on the twelve runs above, catches 28
   of 30 mutants over all modules (one more proved equivalent) and 20 of 20 in
