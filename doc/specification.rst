@@ -797,11 +797,11 @@ of r05, over the same window, gave 48.5 mW for the cells. The natural scene
 draws 58.56 mW over its window, so the virus draws 1.13 times as much. Its
 lowest window bit toggles in 0.024 of the cycles, and 206 bits fall below 0.25.
 
-The same measurement on the hand-off netlist and parasitics of run r12 gave
+The same measurement on the hand-off netlist and parasitics of run r15 gave
 the same toggles and accesses (lowest window bit 0.414, mean 0.442, 99.90% of
-cycles with an access) and 66.09 mW in all, of which 7.57 mW in the clock
-tree buffers and 11.60 mW in ``u_polarization``. The sign-off's power check of
-r12 gave 66.87 mW.
+cycles with an access) and 66.07 mW in all, of which 7.57 mW in the clock
+tree buffers and 11.60 mW in ``u_polarization`` (r12 gave 66.09 mW). The
+sign-off's power check of r15 gave 66.86 mW.
 
 Rerunning the workload
 ~~~~~~~~~~~~~~~~~~~~~~

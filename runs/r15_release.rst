@@ -69,6 +69,10 @@ trees in every corner and mode (at SS ``core_clk`` 252.0 to 277.5 ps with
 trunks), latency 6,184 cycles against 6,208, and flat timing.
 
 ``.ci/run`` passed on a clean clone of the same commit in 534 s (with
-``THREADS=4``, beside this run). Not run on this database: ``make
-power-virus``, whose last figures are of r12 with the same netlist, and the
-read-back of the handed-off SDC, last done on r11.
+``THREADS=4``, beside this run). ``make power-virus check-power-virus``
+then ran in the working tree on the same hand-off database (18 minutes):
+every window bit toggles in 0.414 of the cycles or more, 99.90% of cycles
+access a macro, and the own power estimate is 66.07 mW. ``make
+own-checks-bad`` ran there too and rejected every bad case. The read-back of
+the handed-off SDC with the netlist and SPEF was not repeated, and was last
+done on r11.

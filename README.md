@@ -43,7 +43,7 @@ the straps.
 | power at the power virus | (for the drop) | 66.9 mW, of which 18.2 mW is counted in the 12 macros | r15 | ddfc230 |
 | static IR drop | 3% at 1.25 times virus power, so 2.4% at its own power | 2.10% (14.7 mV) VDD, 2.08% (14.5 mV) VSS | r15, r14 (before the straps: 2.80% VDD, 2.48% VSS, r10) | ddfc230, d273855 |
 | memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains (14 of 872 flops, 2 of 873, 1 of 143) shifted 1,145 cycles | r15, own checks | ddfc230 |
-| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r12) | 86692da, 36c5dac |
+| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.41 toggles a cycle or more, 99.9% of cycles access a macro, 1.13 times a natural frame's power | r07, and on the hand-off netlist 66.1 mW (own estimate, r15) | 86692da, ddfc230 |
 
 ## Status
 
@@ -74,8 +74,8 @@ Open or not checked, none of them a target of the statement of work: mutants 6
 and 17 survive, since neither changes anything observable under the resets
 that the specification allows; the macro's timing and power rest on a
 typical-only fakeram view without a layout, so those figures are estimates;
-the handed-off SDC was last read back with the netlist and SPEF on the r11
-database, and the power virus last measured on the hand-off netlist in r12.
+and the handed-off SDC was last read back with the netlist and SPEF on the
+r11 database.
 
 <img src="runs/r10_ir_before_VDD.png" alt="drop on VDD before" width="60"> <img src="runs/r10_ir_before_VSS.png" alt="drop on VSS before" width="60"> <img src="runs/r14_ir_after_VDD.png" alt="drop on VDD after" width="60"> <img src="runs/r14_ir_after_VSS.png" alt="drop on VSS after" width="60">
 
