@@ -18,7 +18,7 @@ LAYOUT_PROCS = tools/layout.tcl
 # Equivalence of the last netlist with the RTL, scan outputs off and scan enable held at 0
 EQUIVALENCE_INPUTS = tools/eqcheck_run.py tools/eqcheck_job.yaml.in
 EQUIVALENCE = python3 tools/eqcheck_run.py --top $(TOP) --template tools/eqcheck_job.yaml.in \
-  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock core_clk --clock lite_clk \
+  $(foreach lib,$(call corner_libs,SS),--lib $(lib)) --clock core_clk --clock lite_clk \
   --constant test_scan_en=0 --remove-port test_scan_out --threads $(THREADS) --wall 3600
 
 # Pictures come from the open tools
