@@ -130,6 +130,7 @@
   longint job_first_out [JobMax];
   longint job_last_out [JobMax];
   real    job_sof_time [JobMax];
+  real    job_first_out_time [JobMax];
   real    job_last_out_time [JobMax];
   int     jobs_posted = 0;
   int     jobs_driven = 0;
@@ -428,6 +429,7 @@
     beats_checked++;
     if (index == 0) begin
       job_first_out[j] = cycle;
+      job_first_out_time[j] = $realtime;
       latency = cycle - job_sof_cycle[j];
       if (job_timed[j] && !job_waited[j]) begin
         timed_frames++;

@@ -108,6 +108,7 @@
     $display("FIGURE pixels_per_kcycle %0d", rate);
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE workload_start_ns %0d", longint'(job_sof_time[j]));
+    $display("FIGURE workload_first_output_ns %0d", longint'(job_first_out_time[j]));
     $display("FIGURE workload_end_ns %0d", longint'(job_last_out_time[j]));
     if (rate < 2000)
       report_error($sformatf("throughput %0d pixels per 1000 cycles, below 2000", rate));
