@@ -259,6 +259,30 @@ $(HANDOFF_RESULTS)/final.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
 $(HANDOFF_RESULTS)/final_small.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=90 $(PICTURE) flow/route_image.tcl > $(LOGS)/handoff_small_image.log 2>&1
 
+# Pictures for the run records, titled with the run and commit: the placement by unit (also small,
+# for the README), the supply straps of the upper leg, and the static drop on both rails before and
+# after the hot-spot straps, from the voltage files of the sign-off runs, on one scale
+PICTURES := build/pictures
+PICTURE_RUN ?= working tree
+PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
+PICTURE_TITLE = run $(PICTURE_RUN), commit $(PICTURE_COMMIT)
+IR_BEFORE ?= build/signoff/$(TOP)/ir
+IR_AFTER ?= build/signoff/$(TOP)-eco/ir
+IR_SCALE_MV := 22
+IR_LIMIT_MV := 16.8
+ir_picture = $(KLAYOUT_PYTHON) scripts/ir_picture.py $(1)/$(2).voltage.csv --def $(3) \
+  --supply $(if $(filter VDD,$(2)),$(TYPICAL_VDD),0) --scale-mv $(IR_SCALE_MV) --limit-mv $(IR_LIMIT_MV) \
+  --title '$(2) drop $(4) the hot-spot straps\n$(PICTURE_TITLE)' --out $(PICTURES)/ir_$(5)_$(2).png
+
+.PHONY: pictures
+pictures: $(HANDOFF_RESULTS)/final.def $(RESULTS)/final.def
+	@mkdir -p $(PICTURES)
+	$(KLAYOUT_PYTHON) scripts/design_pictures.py --def $(HANDOFF_RESULTS)/final.def --frozen-def $(RESULTS)/final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --title 'hand-off database, $(PICTURE_TITLE)' \
+	  --placement $(PICTURES)/placement.png --supply $(PICTURES)/supply.png --small $(PICTURES)/placement_small.png
+	$(foreach net,VDD VSS,$(call ir_picture,$(IR_BEFORE),$(net),$(RESULTS)/final.def,before,before) && \
+	  $(call ir_picture,$(IR_AFTER),$(net),$(HANDOFF_RESULTS)/final.def,after,after) &&) true
+
 # Hand-off views of the hand-off database: the SDC of each mode without driving cells, each corner's
 # Liberty model from the functional SDC in a session of its own, and the LEF abstract with the slow
 # one. The netlist, the SPEF (one serves every corner) and the GDS are copies of the database's own.
@@ -412,7 +436,7 @@ expect_rejection = status=$$?; cat $(1); \
   else echo "$(3): not rejected as expected (exit $$status)"; exit 1; fi
 
 OWN_CHECKS := check-scan-shift check-reset-outputs check-mbist-netlist check-utilization check-slvt-share \
-  check-clock-tree check-latency check-flat-timing
+  check-clock-tree check-latency check-flat-timing check-equivalence
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
@@ -571,6 +595,25 @@ check-flat-timing-bad:
 	@python3 scripts/flat_netlist.py --netlist tests/cases/flat_timing_bad/netlist.v $(CHECK_LEFS) \
 	  > $(CHECKS)/flat_timing_bad.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/flat_timing_bad.txt,MISS 2 modules,flat timing of a two-level netlist)
+
+# Equivalence of the checked netlist with the RTL. Only a full proof passes.
+equivalence_proof = mkdir -p $(2) && { test -f $(1) || { echo "equivalence: CANNOT RUN: no $(1)"; exit 2; }; } && \
+  { $(EQUIVALENCE) --netlist $(1) --stages $(RESULTS)/stages --work $(2)/work $(RTL) > $(2)/proof.log 2>&1; \
+    status=$$?; tail -4 $(2)/proof.log; exit $$status; }
+
+check-equivalence:
+	@$(call equivalence_proof,$(CHECK_NETLIST),$(CHECKS)/equivalence)
+
+# One OR gate of the Stokes adders becomes an AND gate, which the proof must find
+check-equivalence-bad:
+	@mkdir -p $(CHECKS)/equivalence_bad
+	@sed '0,/OR2x2_ASAP7_75t_L \\u_stokes\./s//AND2x2_ASAP7_75t_L \\u_stokes./' $(CHECK_NETLIST) \
+	  > $(CHECKS)/equivalence_bad/netlist.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS)/equivalence_bad/netlist.v || \
+	  { echo "equivalence: CANNOT RUN: no OR gate of u_stokes to change"; exit 2; }
+	@( $(call equivalence_proof,$(CHECKS)/equivalence_bad/netlist.v,$(CHECKS)/equivalence_bad/run) ) \
+	  > $(CHECKS)/equivalence_bad/result.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/equivalence_bad/result.txt,^equivalence: .*\(FAIL\)$$,equivalence of a netlist with one gate changed)
 
 # Power-virus workload. The generator writes the stimulus, which must equal the committed case. A
 # run on the RTL checks it and finds the window from the first input beat to the last output beat,
