@@ -150,15 +150,18 @@ pins are the straps as drawn.
    * - workload
      - power
      - source
-   * - power virus (noise frame), sign-off
-     - 66.8 mW
-     - run r08, sign-off power check
-   * - power virus, own estimate
-     - 66.0 mW
-     - run r07
+   * - power virus (noise frame) over its stream, sign-off
+     - 70.2 mW
+     - run r16, sign-off power check, first to last output beat
+   * - power virus over its stream, own estimate
+     - 70.4 mW
+     - run r16
+   * - power virus over the whole run, fill of the first lines included
+     - 66.9 mW
+     - run r15, sign-off power check
    * - natural scene (typical operation), own estimate
      - 58.6 mW
-     - run r07
+     - run r07, whole run
 
 Every figure is at the typical corner (TT, 0.7 V) and counts the twelve
 macros at the specification's 1.5 mW each (18 mW). The static drop limit is 3%
@@ -167,7 +170,8 @@ block. The sign-off checks it as 2.4% at the virus power itself, since the
 static drop scales with the current. In a hierarchy the chip's own drop above
 the bumps adds to the block's, so the two levels must share the 3% between
 them. The chip's share is then 3% less 1.25 times the block's own drop at the
-virus power.
+virus power. With the block's 2.28% on VSS and 2.24% on VDD (run r16), that
+leaves the chip 0.15% on VSS and 0.20% on VDD at 1.25 times the virus power.
 
 Line buffer macros
 ------------------

@@ -556,14 +556,15 @@ The block takes its supply from the chip's bumps, which stand at a 50 um pitch
 from (25, 25) um over the block, VDD and VSS in a checkerboard (VDD at
 (25, 25) um), each with a 16 by 16 um pad that lands on the M9 straps beneath
 it. The pattern is the chip's and is not ours to move. Static drop is judged at
-the typical corner (0.7 V) with the power of the power-virus workload. The
-specification allows 3% at 1.25 times that power, and drop scales with
-current, so the bar at the workload's own power is 2.4%, or 16.8 mV on each
-rail.
+the typical corner (0.7 V) with the power that the power-virus workload
+sustains, over its stream from the first output beat to the last (see
+"Power-virus workload" below). The specification allows 3% at 1.25 times that
+power, and drop scales with current, so the bar at the workload's own power is
+2.4%, or 16.8 mV on each rail.
 
-Budget. At the workload the block draws 66.9 mW (run r10), of which
-the twelve macros take 18.0 mW at the specification's 1.5 mW each, so each
-rail carries about 96 mA. The kit's fakeram Liberty has placeholder
+Budget. Over the workload's stream the block draws 70.2 mW (run r16), of
+which the twelve macros take 18.3 mW (the specification's 1.5 mW each and the
+switching of their read data), so each rail carries about 100 mA. The kit's fakeram Liberty has placeholder
 energy tables and leakage, so the sign-off reads a copy without them and adds
 the 1.5 mW. The upper leg draws about three quarters of the standard cells'
 current from one whole bump column a rail (x = 125 um) and the inside halves
@@ -604,7 +605,8 @@ Where the drop sits. Run r06 split the drop along the worst paths by level:
 M5 and M6 take about half of it, because a cell's current runs up to 10.8 um
 along each before it reaches the next level, and M8 and M9 a quarter to a
 third. The vias take 7% to 12% and the rails 2% to 8%. With the base grid the
-upper leg stays over the bar (run r10: 2.80%, 19.6 mV on VDD, 2.48%, 17.3 mV on VSS).
+upper leg stays over the bar (run r16: 3.01%, 21.1 mV on VDD, 2.65%, 18.5 mV on
+VSS, at leaf clock buffers of the gradient and window units).
 
 Hot-spot straps. The hot-spot straps are a late, metal-only ECO on the routed
 database (``eco/hotspot_straps.tcl``, ``make handoff``). Over the upper leg and
@@ -624,14 +626,18 @@ and then nearest the half pitch. Halving M6 and M7 shortens the current's run
 along M5 and M6 and halves the current in each strap, which the estimates of
 r06 put at about 10 mV of the upper leg's drop.
 
-Result. With the straps the drop is 2.10% (14.7 mV) on VDD and 2.08%
-(14.5 mV) on VSS at 66.9 mW (run r14), against 2.80% and 2.48% before them
-(r10), which leaves 0.29% of the 2.4% in hand. 1,811 um of the 2,875 um of
+Result. With the straps the drop is 2.24% (15.7 mV) on VDD and 2.28%
+(15.9 mV) on VSS at 70.2 mW (run r16), against 3.01% and 2.65% before them,
+which leaves 0.16% of the 2.4% in hand on VDD and 0.12% on VSS (1.1 and
+0.9 mV). The
+worst VDD pin is a ``core_clk`` buffer at (108.5, 293.5) um in the upper leg.
+The worst VSS pin lies at (75.1, 165.8) um, between the upper row's macros and
+below the region of the straps. 1,811 um of the 2,875 um of
 strap that the pairs would have at full length stands, in 158 parts with 450
 vias. No signal net is routed again, and the worst setup and hold slack of
 every mode equal those of the frozen layout to the picosecond's thousandth
-(r14). The worst VDD pin lies beside the leaf clock buffers of the gradient
-unit, whose nets are critical and so get the fewest straps.
+(r14). Over the whole run, fill of the first lines included, the same
+straps gave 2.10% and 2.08% at 66.9 mW (r14, r15).
 
 Power-virus workload
 --------------------
@@ -802,6 +808,75 @@ the same toggles and accesses (lowest window bit 0.414, mean 0.442, 99.90% of
 cycles with an access) and 66.07 mW in all, of which 7.57 mW in the clock
 tree buffers and 11.60 mW in ``u_polarization`` (r12 gave 66.09 mW). The
 sign-off's power check of r15 gave 66.86 mW.
+
+Sign-off window
+~~~~~~~~~~~~~~~
+
+The sign-off takes power, and the drop with it, over the stream that the
+workload sustains: from the first output beat (5,657 ns, which the testbench
+prints as ``FIGURE workload_first_output_ns``) to the last (35,475 ns), in
+``[power]`` of the shared sign-off settings. Before the first output beat the
+first three lines fill the line buffer and the window registers stand still,
+and a block that runs frame after frame never sees that pause. Over the whole
+run the sign-off read 5% less (66.9 against 70.2 mW, runs r15 and r16), and
+our estimate of the gradient unit, beside the worst VDD pin of the base grid,
+11% less (7.08 against 7.98 mW).
+
+Run r16 measured both, the sign-off's power check and our own estimate, on
+the hand-off database over that window (29,818 ns). The sign-off reads the
+macros' read data switching into the macros' figure, where our estimate keeps
+exactly 1.5 mW each. Every other group agrees within 1.6%, and the totals
+within 0.3%. The SRAM wrappers differ by 0.04 mW, mostly in the internal power
+of their compare cells, which was not traced further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mW, sign-off
+     - mW, own estimate
+   * - ``u_window``
+     - 6.24
+     - 6.33
+   * - ``u_guide``
+     - 6.50
+     - 6.57
+   * - ``u_gradient``
+     - 7.90
+     - 7.98
+   * - ``u_interpolator``
+     - 1.40
+     - 1.41
+   * - ``u_stokes``
+     - 0.36
+     - 0.37
+   * - ``u_polarization``
+     - 12.69
+     - 12.76
+   * - ``u_line_buffer``
+     - 3.19
+     - 3.19
+   * - ``u_axis_in``, ``u_axis_out``
+     - 0.86
+     - 0.86
+   * - ``u_regfile``, ``u_mbist``, reset synchronizers
+     - 0.15
+     - 0.15
+   * - SRAM wrappers (``gen_bank``)
+     - 0.21
+     - 0.16
+   * - clock tree buffers
+     - 7.46
+     - 7.58
+   * - top (repair and port buffers, glue)
+     - 5.00
+     - 5.06
+   * - macros
+     - 18.27
+     - 18.00
+   * - total
+     - 70.23
+     - 70.42
 
 Rerunning the workload
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -65,8 +65,8 @@ and the hold slack of shift at FF is back to the functional modes' +9.9 ps.
      -
      - 56,174, 9,571 um2
 
-The drop maps ``r10_ir_before_VDD.png`` and ``r10_ir_before_VSS.png`` (blue
-none, red 20 mV, the scale of the maps after the ECO too) show the hot spot
+The drop maps of this run (blue none, red 20 mV, the scale of the maps after
+the ECO too; they were replaced in ``runs/`` by those of r16) showed the hot spot
 over the gradient and guide pipelines in the upper leg, between y = 250 and
 310 um. Both rails still miss the 2.4% there, so the hot-spot straps are
 needed.

@@ -161,7 +161,7 @@ worst setup at TT falls from +185.18 to +185.04 ps and at FF from +246.10 to
 +246.05 ps, both on ``u_axis_out.entry[1].u_gate.u_icg/ENA``, which the
 critical nets do not cover since it is far from the worst at SS. No goal or
 limit reads those figures. The drop keeps 0.29% of the 2.4% in hand, against
-0.33% in r13. The maps ``r14_ir_after_VDD.png`` and ``r14_ir_after_VSS.png``
-use the 20 mV scale of the maps before the ECO. The worst VDD pin sits at
+0.33% in r13. The maps of this run used the 20 mV scale of the maps before
+the ECO (they were replaced in ``runs/`` by those of r16). The worst VDD pin sits at
 (135.8, 273.5) um, beside the leaf buffers of ``u_gradient`` whose nets are
 critical, where the straps are thinnest.

@@ -77,14 +77,15 @@ typical-only fakeram view without a layout, so those figures are estimates;
 and the handed-off SDC was last read back with the netlist and SPEF on the
 r11 database.
 
-<img src="runs/r10_ir_before_VDD.png" alt="drop on VDD before" width="60"> <img src="runs/r10_ir_before_VSS.png" alt="drop on VSS before" width="60"> <img src="runs/r14_ir_after_VDD.png" alt="drop on VDD after" width="60"> <img src="runs/r14_ir_after_VSS.png" alt="drop on VSS after" width="60">
+<img src="runs/r16_ir_before_VDD.png" alt="drop on VDD before the straps" width="110"> <img src="runs/r16_ir_before_VSS.png" alt="drop on VSS before the straps" width="110"> <img src="runs/r16_ir_after_VDD.png" alt="drop on VDD after the straps" width="110"> <img src="runs/r16_ir_after_VSS.png" alt="drop on VSS after the straps" width="110">
 
-Static drop on VDD and VSS before the hot-spot straps (run r10, commit
-d273855: 19.6 and 17.3 mV) and after them (run r14, commit 5390314: 14.7 and
-14.5 mV), on one scale from blue (none) to red (20 mV). The hot spot over the
-gradient and guide pipelines in the upper leg is gone. The straps move no
-signal wire and keep off the nets that set the worst slack, so every mode
-keeps the frozen layout's worst setup and hold slack (run r14).
+Static drop on VDD and VSS before the hot-spot straps (21.1 and 18.5 mV) and
+after them (15.7 and 15.9 mV), over the stream that the power virus sustains
+(run r16, sign-off settings of commit 176206f), on one scale from blue (none)
+to red (22 mV) with the 16.8 mV limit marked. The hot spot over the gradient
+and window pipelines in the upper leg is gone. The straps move no signal wire
+and keep off the nets that set the worst slack, so every mode keeps the frozen
+layout's worst setup and hold slack (runs r14, r15).
 
 ## Layout of the repository
 
