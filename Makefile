@@ -285,15 +285,20 @@ pictures: $(HANDOFF_RESULTS)/final.def $(RESULTS)/final.def
 
 # Hand-off views of the hand-off database: the SDC of each mode without driving cells, each corner's
 # Liberty model from the functional SDC in a session of its own, and the LEF abstract with the slow
-# one. The netlist, the SPEF (one serves every corner) and the GDS are copies of the database's own.
+# one. The netlist and the GDS are copies of the database's own. The SPEF (one serves every corner)
+# is OpenROAD's extraction of the hand-off DEF, which is the one that the sign-off times: the
+# router's own extraction with the same rules gave a median 15% more capacitance a net and no via
+# resistance (run r17).
 VIEWS := $(HANDOFF)/views
+VIEW_EXTRACTOR := openroad -no_init -exit
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift mbist
 VIEW_MODELS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
-VIEW_COPIES := $(addprefix $(VIEWS)/$(TOP).,v spef gds)
-VIEW_FILES := $(VIEW_MODELS) $(VIEW_COPIES)
-VIEW_INPUTS = FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SPEF=$(HANDOFF_RESULTS)/final.spef
+VIEW_COPIES := $(addprefix $(VIEWS)/$(TOP).,v gds)
+VIEW_SPEF := $(VIEWS)/$(TOP).spef
+VIEW_FILES := $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SPEF)
+VIEW_INPUTS = FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SPEF=$(VIEW_SPEF)
 # Mode $(1)
 view_constraints = $(call run,views_$(1),FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/$(1).sdc \
   FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$(1).sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) $(LAYOUT) flow/views.tcl)
@@ -306,7 +311,16 @@ views: $(VIEW_FILES)
 	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 	@ls -l $^
 
-$(STAMPS)/views.hash: $(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.spef FORCE
+$(STAMPS)/views_spef.hash: $(HANDOFF_RESULTS)/final.def FORCE
+	$(call stamp,$< flow/view_parasitics.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(VIEW_EXTRACTOR) $(CHECK_LEFS))
+
+$(VIEW_SPEF): $(STAMPS)/views_spef.hash
+	@mkdir -p $(VIEWS)
+	$(call run,views_spef,PARASITICS_LEFS="$(CHECK_LEFS)" PARASITICS_DEF=$(HANDOFF_RESULTS)/final.def \
+	  PARASITICS_RC=$(PLATFORM_DIR)/setRC.tcl PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  PARASITICS_SPEF=$@ $(VIEW_EXTRACTOR) flow/view_parasitics.tcl)
+
+$(STAMPS)/views.hash: $(HANDOFF_RESULTS)/final.odb $(VIEW_SPEF) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(LATE_SCRIPTS) flow/views.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS) $(VIEW_CORNERS) $(VIEW_MODES))
 
 $(VIEW_MODELS) &: $(STAMPS)/views.hash
@@ -379,9 +393,10 @@ CHECK_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CHECK_TIMEOUT := timeout 1800
 CORE_PERIOD_NS := 0.909
 
-# One SPEF serves every corner. Before routing the clock check estimates wires from placement.
+# One SPEF serves every corner: on the hand-off database the views' extraction, which the sign-off
+# times too. Before routing the clock check estimates wires from placement.
 ifeq ($(CHECK_STAGE),final)
-CHECK_SPEF ?= $(CHECK_RESULTS)/final.spef
+CHECK_SPEF ?= $(VIEW_SPEF)
 else
 CHECK_SPEF ?= placement
 endif
@@ -436,7 +451,7 @@ expect_rejection = status=$$?; cat $(1); \
   else echo "$(3): not rejected as expected (exit $$status)"; exit 1; fi
 
 OWN_CHECKS := check-scan-shift check-reset-outputs check-mbist-netlist check-utilization check-slvt-share \
-  check-clock-tree check-latency check-flat-timing check-equivalence
+  check-clock-tree check-sdc-readback check-latency check-flat-timing check-equivalence
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
@@ -568,6 +583,77 @@ check-clock-tree-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
 	@( $(call clock_tree,SS,func,$(CHECKS)/clock_tree_bad,tests/cases/clock_tree_bad/slow_tree.tcl) ) \
 	  > $(CHECKS)/clock_tree_bad.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/clock_tree_bad.txt,MISS core_clk tree: insertion delay,clock tree three times too slow)
+
+# Hand-off SDC of each mode read back on the hand-off netlist and SPEF at each corner. No constraint
+# may match nothing, every port but a clock needs a delay, and the worst setup and hold slack must
+# come within 1 ps of the sign-off's on the same database. SDC_READBACK_REPORT may name the
+# report.json of another sign-off run of the hand-off database, and SDC_READBACK_SPEF other
+# parasitics of it.
+SDC_READBACK_REPORT ?= build/signoff/$(TOP)-eco/report.json
+SDC_READBACK_SESSIONS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),sdc-readback-$(corner)-$(mode)))
+SDC_READBACK_SPEF ?= $(VIEWS)/$(TOP).spef
+SDC_READBACK_VIEWS := $(VIEWS)/$(TOP).v $(SDC_READBACK_SPEF)
+SDC_READBACK_DRIVER := $(shell sed -n 's/^set_driving_cell \(.*\) \[all_inputs\]$$/\1/p' constraints/common.sdc)
+
+# Corner $(1), mode $(2), SDC $(3), folder $(4)
+sdc_readback = mkdir -p $(4) && \
+  { test -n "$(SDC_READBACK_DRIVER)" || { echo "sdc readback $(1) $(2): CANNOT RUN: no input driver in constraints/common.sdc"; exit 2; }; } && \
+  for file in $(SDC_READBACK_VIEWS) $(3); do \
+    test -s $$file || { echo "sdc readback $(1) $(2): CANNOT RUN: no $$file, see make views"; exit 2; }; done && \
+  { READBACK_CORNER=$(1) READBACK_MODE=$(2) READBACK_OUT=$(4) READBACK_TOP=$(TOP) READBACK_LEFS="$(CHECK_LEFS)" \
+    READBACK_LIBS="$(call timing_libs,$(1))" READBACK_NETLIST=$(VIEWS)/$(TOP).v READBACK_SPEF=$(SDC_READBACK_SPEF) \
+    READBACK_SDC=$(3) READBACK_DRIVER="$(SDC_READBACK_DRIVER)" $(CHECK_TIMEOUT) $(TIMER) scripts/sdc_readback.tcl > $(4)/session.log 2>&1; status=$$?; \
+    python3 scripts/sdc_readback.py --corner $(1) --mode $(2) --log $(4)/session.log --status $$status \
+      --report $(SDC_READBACK_REPORT); }
+
+.PHONY: check-sdc-readback check-sdc-readback-bad $(SDC_READBACK_SESSIONS)
+$(SDC_READBACK_SESSIONS): sdc-readback-%: $(foreach corner,$(CHECK_CORNERS),$(filter $(TIMING_LIBERTY)/%,$(call timing_libs,$(corner))))
+	@$(call sdc_readback,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(VIEWS)/$(TOP)_$(word 2,$(subst -, ,$*)).sdc,$(CHECKS)/sdc_readback/$*)
+
+sdc_readback_report = test -f $(SDC_READBACK_REPORT) || \
+  { echo "sdc readback: CANNOT RUN: no $(SDC_READBACK_REPORT), see make signoff-handoff"; exit 2; }
+
+check-sdc-readback:
+	@$(sdc_readback_report)
+	@rm -rf $(CHECKS)/sdc_readback && mkdir -p $(CHECKS)/sdc_readback
+	@$(MAKE) --no-print-directory --output-sync=target \
+	  -k -j $(CHECK_THREADS) $(SDC_READBACK_SESSIONS) > $(CHECKS)/sdc_readback/sessions.txt 2>&1; \
+	  status=$$?; grep -v '^make' $(CHECKS)/sdc_readback/sessions.txt; \
+	  if grep -q 'CANNOT RUN' $(CHECKS)/sdc_readback/sessions.txt; then echo "sdc readback: CANNOT RUN in some corner and mode"; exit 2; fi; \
+	  if [ $$status -ne 0 ]; then echo "sdc readback: FAIL in some corner and mode"; exit 1; fi; \
+	  echo "sdc readback: PASS in every corner and mode"
+
+# The functional SDC without the input delays of s_axis_tvalid
+SDC_READBACK_BAD := $(CHECKS)/sdc_readback_bad
+check-sdc-readback-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
+	@$(sdc_readback_report)
+	@rm -rf $(SDC_READBACK_BAD) && mkdir -p $(SDC_READBACK_BAD)
+	@test -s $(VIEWS)/$(TOP)_func.sdc || { echo "sdc readback: CANNOT RUN: no $(VIEWS)/$(TOP)_func.sdc, see make views"; exit 2; }
+	@sed '/^set_input_delay .*\[get_ports {s_axis_tvalid}\]$$/d' $(VIEWS)/$(TOP)_func.sdc > $(SDC_READBACK_BAD)/func.sdc
+	@grep -q '^set_input_delay .*{s_axis_tvalid}' $(VIEWS)/$(TOP)_func.sdc && \
+	  ! grep -q 'set_input_delay .*s_axis_tvalid' $(SDC_READBACK_BAD)/func.sdc || \
+	  { echo "sdc readback: the bad SDC still holds an input delay of s_axis_tvalid, or the view held none"; exit 2; }
+	@( $(call sdc_readback,SS,func,$(SDC_READBACK_BAD)/func.sdc,$(SDC_READBACK_BAD)/run) ) \
+	  > $(SDC_READBACK_BAD)/result.txt 2>&1; \
+	  $(call expect_rejection,$(SDC_READBACK_BAD)/result.txt,MISS SS func: input port s_axis_tvalid has no input delay,hand-off SDC without the input delay of s_axis_tvalid)
+
+# Hold at FF with the view SPEF's resistance and capacitance scaled down together, as a stand-in
+# for the minimum-RC corner that the kit does not have. It reports and judges nothing.
+RC_SCALES := 1.0 0.85 0.7
+RC_SPREAD := $(CHECKS)/rc_spread
+
+.PHONY: hold-rc-spread
+hold-rc-spread: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,FF))
+	@rm -rf $(RC_SPREAD) && mkdir -p $(RC_SPREAD)
+	@for scale in $(RC_SCALES); do \
+	  awk -v scale=$$scale -f scripts/scale_spef.awk $(VIEW_SPEF) > $(RC_SPREAD)/rc_$$scale.spef && \
+	  { READBACK_CORNER=FF READBACK_MODE=func READBACK_OUT=$(RC_SPREAD)/rc_$$scale READBACK_TOP=$(TOP) \
+	    READBACK_LEFS="$(CHECK_LEFS)" READBACK_LIBS="$(call timing_libs,FF)" READBACK_NETLIST=$(VIEWS)/$(TOP).v \
+	    READBACK_SPEF=$(RC_SPREAD)/rc_$$scale.spef READBACK_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	    READBACK_DRIVER="$(SDC_READBACK_DRIVER)" $(CHECK_TIMEOUT) $(TIMER) scripts/sdc_readback.tcl \
+	    > $(RC_SPREAD)/rc_$$scale.log 2>&1 & } ; done; wait
+	@for scale in $(RC_SCALES); do \
+	  echo "FF func, R and C at $$scale of the extraction: $$(grep '^worst slack min' $(RC_SPREAD)/rc_$$scale.log || echo 'no hold slack, see the log')"; done
 
 # Latency of the workload run. LATENCY_LOG may name the workload log of a sign-off bench run instead.
 LATENCY_LOG ?=

@@ -201,3 +201,60 @@ the test or run that covers it. Test runs are named as in ``design.json``.
        ``test_mbist_fail`` and exactly that macro's map bit.
      - ``test=mbist_faults``; ``make check-mbist-netlist`` and its bad case
        on the final netlist; mutant 3 caught
+   * - C8
+     - The power window began at the first input beat, so the 6,150 cycles in
+       which the first three lines fill, with the window registers still,
+       averaged the virus down: the drop was signed off about 5% below the
+       power that the virus sustains (66.9 against 70.2 mW).
+     - serious
+     - The testbench prints the time of the first output beat, and the
+       shared sign-off settings start the power window there. The straps
+       hold the drop at that window without change.
+     - sign-off ``power`` and ``ir`` at the new window on both databases
+       (r16: 2.24% VDD, 2.28% VSS with the straps; 3.01% and 2.65% without);
+       release run r17
+   * - C9
+     - The releases were not named, so a reader could not tell which run and
+       commit a figure belonged to.
+     - minor
+     - The README and the run table name each release with its commit, run
+       and verdict.
+     - README "Releases"; ``runs/runs.rst``
+   * - C10
+     - The handed-off SDC was last read back with the netlist and SPEF on an
+       older database, by hand.
+     - serious
+     - ``make check-sdc-readback`` reads each mode's view SDC with the view
+       netlist and SPEF at every corner, and fails on an unmatched object, a
+       port without a delay or a worst slack more than 1 ps from the
+       sign-off's. It is one of the own checks.
+     - r17; ``make check-sdc-readback-bad`` (a view SDC without the input
+       delays of ``s_axis_tvalid``)
+   * - C11
+     - No picture showed the placement by unit, the macros, the pins or the
+       straps: the layout picture drew every routed wire.
+     - minor
+     - ``make pictures`` draws the placement by unit with the macros and pin
+       edges labelled, the upper leg's base and hot-spot straps, and the drop
+       maps, each titled with its run and commit.
+     - the pictures of r16 and r17 in ``runs/``
+   * - C12
+     - The final netlists were proven equal to the RTL only in part: the
+       sign-off's register comparison left 8 of 41,518 points to 20,000
+       random cycles.
+     - serious
+     - ``make check-equivalence`` proves the hand-off netlist equal to the RTL
+       at its outputs and macro pins, and passes only on a full proof. It is
+       one of the own checks, so ``make signoff`` runs it.
+     - r17; ``make check-equivalence-bad`` (one gate of the Stokes adders
+       changed)
+   * - C13
+     - The README said that DRC and LVS pass without the limits of those
+       checks on this kit: one set of RC rules for both corners, LVS that
+       extracts no device, DRC on a sample of windows with the rules that stock
+       blocks break left out, and macros that are black boxes with a
+       typical-only timing view.
+     - minor
+     - The README status and the integration notes state each limit where the
+       figure is given, and what chip integration must run itself.
+     - README "Status"; integration notes, "What was run on the views"

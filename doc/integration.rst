@@ -227,8 +227,9 @@ Views
      - equal byte for byte to the hand-off database's
    * - ``gyulor_pdm_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - constraints of each mode after the clock tree, without driving cells
-     - SS and FF
-     - read back with the netlist and SPEF at SS and FF (figures below)
+     - SS, TT and FF
+     - read back with the netlist and SPEF at every corner by ``make
+       check-sdc-readback`` (figures below)
 
 Each Liberty model is written in a session of its own corner, from the
 functional SDC. With several corners loaded, the fast model would take the
@@ -242,8 +243,49 @@ The SDC files also carry the block's own 5% derates, its macro derate and its
 clock uncertainties.
 
 Not checked on the views: the Liberty models were not timed against the
-block's own sign-off or against flat timing, the TT corner was not read back
-with the SDC, and none of the views was read into a chip-level placement.
+block's own sign-off or against flat timing, and none of the views was read
+into a chip-level placement.
+
+What the sign-off covers, and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of the hand-off database passes, but several of its checks are
+limited by the kit, and chip integration must run the missing parts itself.
+
+Timing. Setup and hold are timed at SS, TT and FF with 5% OCV on the
+extracted parasitics. The kit has one set of extraction rules, so the slow
+and the fast corner share one SPEF, and there is no minimum-RC corner for
+hold. The 0.95 early derate on net delays is what stands in for one. To see
+whether that is enough, ``make hold-rc-spread`` reads the functional view SDC
+back at FF with the view SPEF's resistance and capacitance scaled down
+together (run r17). The worst hold slack is +9.9 ps as extracted, +9.8 ps at
+85% and +9.2 ps at 70%. The worst hold paths run from one scan flip-flop's QN
+to the next one's SI with under 0.1 ps of wire, so they rest on the skew
+between the launching and capturing branches of the clock tree and on the
+flip-flop's own delay, and a lower RC moves them little. The derate is thus
+enough on these paths with margin, but the figures rest on a uniform scaling,
+not on minimum-RC rules, which the kit does not have. A chip flow with such
+rules should time hold into and inside the block with them.
+
+DRC. The kit has no sign-off deck. The sign-off runs the flow's KLayout deck
+on a sample of the die's 10 um windows (135 of 675 in the release run), and
+counts without judging the markers of the rules that stock blocks of the kit
+break as well (13 rules). The macros are black boxes of their LEF pins. The
+chip must run its own full DRC on the merged GDS with the macros' layouts.
+
+LVS. The kit has no LVS deck either. The sign-off holds each cell's layout to
+its library's and traces the GDS's metal and vias to every cell pin, supplies
+included (opens, shorts, ports, wells). No device is extracted, and the
+macros are black boxes. Device-level LVS is left to the chip.
+
+Macros. The fakeram view is typical only, with a 10% derate on its access,
+and it has no power figures and no layout, so every path through a macro,
+the power and the drop are estimates (see "Line buffer macros").
+
+Equivalence. The sign-off's register comparison of the final netlists left 8
+of 41,518 points to random simulation. ``make check-equivalence`` proves the
+hand-off netlist equal to the RTL at every output and macro pin, with scan
+enable held at 0, and passes only on a full proof (run r17).
 
 Figures of the hand-off database
 --------------------------------

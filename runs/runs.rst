@@ -187,3 +187,14 @@ macros' timing is an estimate.
      - 0
      - 0
      - r15_release.rst
+   * - r16
+     - 176206f (r15 hand-off database)
+     - sign-off power and drop over the sustained stream
+     - 49,732
+     - 9,571 (placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r16_sustained_power_window.rst
