@@ -268,10 +268,12 @@ not on minimum-RC rules, which the kit does not have. A chip flow with such
 rules should time hold into and inside the block with them.
 
 DRC. The kit has no sign-off deck. The sign-off runs the flow's KLayout deck
-on a sample of the die's 10 um windows (135 of 675 in the release run), and
-counts without judging the markers of the rules that stock blocks of the kit
-break as well (13 rules). The macros are black boxes of their LEF pins. The
-chip must run its own full DRC on the merged GDS with the macros' layouts.
+on a sample of the die's 10 um windows (135 of 675 in the release run, and
+another draw of 135 with ``--seed 2`` in run r17, both clean), and counts
+without judging the markers of the rules that stock blocks of the kit break
+as well (13 rules, 70,000 to 80,000 markers in a draw). The macros are
+black boxes of their LEF pins. The chip must run its own full DRC on the
+merged GDS with the macros' layouts.
 
 LVS. The kit has no LVS deck either. The sign-off holds each cell's layout to
 its library's and traces the GDS's metal and vias to every cell pin, supplies
@@ -290,12 +292,12 @@ enable held at 0, and passes only on a full proof (run r17).
 Figures of the hand-off database
 --------------------------------
 
-These figures were measured on the hand-off database of the release run r15
-(commit ddfc230) and are renewed with each hand-off. Clock figures come from
-the project's clock check (``make check-clock-tree``, functional mode): the
-late arrival of the rising edge at every register clock pin, with the 5%
-derate, against the specification's limits of 350 ps (``core_clk``), 420 ps
-(``lite_clk``) and 80 ps of skew.
+These figures were measured on the hand-off database of the release run r17
+(commit d814d19) and are renewed with each hand-off. Clock figures come from
+the project's clock check (``make check-clock-tree``, functional mode) on the
+view SPEF: the late arrival of the rising edge at every register clock pin,
+with the 5% derate, against the specification's limits of 350 ps
+(``core_clk``), 420 ps (``lite_clk``) and 80 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -307,32 +309,34 @@ derate, against the specification's limits of 350 ps (``core_clk``), 420 ps
      - ``lite_clk`` skew
      - skew between the clocks
    * - SS
-     - 252.0 to 277.5 ps
-     - 25.4 ps
-     - 262.9 to 267.5 ps
-     - 4.5 ps
-     - 11.2 ps
+     - 257.3 to 281.4 ps
+     - 24.1 ps
+     - 262.6 to 266.6 ps
+     - 4.0 ps
+     - 14.6 ps
    * - TT
-     - 184.1 to 207.7 ps
-     - 23.6 ps
-     - 197.2 to 201.0 ps
-     - 3.8 ps
-     - 8.6 ps
+     - 186.9 to 211.0 ps
+     - 24.1 ps
+     - 197.4 to 200.8 ps
+     - 3.4 ps
+     - 10.8 ps
    * - FF
-     - 145.3 to 169.5 ps
-     - 24.2 ps
-     - 160.0 to 163.9 ps
-     - 3.9 ps
-     - 8.0 ps
+     - 147.7 to 172.6 ps
+     - 25.0 ps
+     - 160.2 to 164.1 ps
+     - 3.8 ps
+     - 10.1 ps
 
 The mean arrival at the registers, from which the port budgets count, is
 242.7 ps (``core_clk``) and 247.4 ps (``lite_clk``) at SS, and 141.1 and
 151.8 ps at FF (the hand-off ECO's timing report of r15, midway between the
-early and late arrival).
+early and late arrival, on the router's own extraction).
 
-Worst slack with the handed-off SDC, read back with the netlist and SPEF of
-the first hand-off database (run r11, whose straps moved signal wires), in ps.
-It was not repeated on the r15 database:
+Worst slack with the handed-off SDC, read back with the view netlist and SPEF
+by ``make check-sdc-readback`` in run r17, in ps, with the sign-off's figure
+where it differs. No constraint matched nothing and every port but the clocks
+has a delay. The read-back adds the block's own input driver, which the views
+leave to the chip and the sign-off assumes.
 
 .. list-table::
    :header-rows: 1
@@ -340,23 +344,36 @@ It was not repeated on the r15 database:
    * - mode
      - setup SS
      - hold SS
+     - setup TT
+     - hold TT
      - setup FF
      - hold FF
    * - func
-     - 25.9
-     - 29.3
-     - 249.9
-     - 10.5
+     - 31.265
+     - 30.168
+     - 185.489 (185.042)
+     - 18.319
+     - 245.992 (246.054)
+     - 9.905
    * - shift
-     - 1,505.4
-     - 29.3
-     - 1,754.5
-     - 10.5
+     - 1,546.303
+     - 30.168
+     - 1,694.493
+     - 18.319
+     - 1,776.402
+     - 9.905
    * - mbist
-     - 25.9
-     - 29.3
-     - 249.9
-     - 10.5
+     - 31.265
+     - 30.168
+     - 185.489 (185.042)
+     - 18.319
+     - 245.992 (246.054)
+     - 9.905
 
-The sign-off's own checks of the r15 hand-off database, its timing, power,
-drop, DRC and LVS among them, are in the release record r15.
+At TT and FF the worst setup path starts at ``m_axis_tready``, and its port
+delay counts from the reference register that the view SDC names, which was
+chosen for SS and FF together. The sign-off's own reference differs by the
+0.45 ps at TT and 0.06 ps at FF, within the 1 ps that the check allows.
+
+The sign-off's own checks of the r17 hand-off database, its timing, power,
+drop, DRC and LVS among them, are in the release record r17.

@@ -125,15 +125,30 @@ Other tests
   On the hand-off netlist of run r11 the 16 chains hold 872 flops each (14
   chains), 873 (2 chains) and 143 (the lite_clk chain), so the core chains are
   balanced to one flop, and all 1,145 shift cycles compared without a wrong
-  bit, and again in the release runs r13 and r15. Its bad case cuts a chain and must
-  be rejected.
+  bit, and again in the release runs r13, r15 and r17. Its bad case cuts a
+  chain and must be rejected.
 * The project's other own checks (``make own-checks``: reset outputs,
   memory BIST, utilization, SLVT share, clock trees in every corner and
   mode, latency, flat timing) read the hand-off database, and each has a bad
-  case that ``make own-checks-bad`` shows rejected. All passed on runs r11, r13
-  and r15, and every bad case was rejected on the hand-off databases of r12
-  and r15 (the r15 layout rebuilt in the working tree, byte for byte the
-  same).
+  case that ``make own-checks-bad`` shows rejected. All passed on runs r11, r13,
+  r15 and r17, and every bad case was rejected on the hand-off databases of
+  r12, r15 and r17 (the layout rebuilt in the working tree, with the same
+  figures).
+* ``make check-equivalence`` proves the hand-off netlist equal to the RTL,
+  with scan enable held at 0 and the scan outputs left out, and passes only on
+  a full proof. The proof compares the 175 outputs and the 1,668 macro pins
+  with the registers free, so each register of the RTL is covered through
+  every output and macro pin that it reaches and is not compared on its own.
+  It took 36 s on the hand-off netlist of r15. The sign-off's register
+  comparison leaves 8 of its 41,518 points to random simulation, and this
+  proof covers them. Its bad case turns one OR gate of the Stokes adders into
+  an AND gate, and the proof finds the difference (8 minutes).
+* ``make check-sdc-readback`` reads each mode's view SDC back with the view
+  netlist and SPEF at SS, TT and FF, and fails on a warning while reading the
+  views, on a port without a delay, or on a worst slack more than 1 ps from
+  the sign-off's figure for that mode and corner. The view SPEF is OpenROAD's
+  extraction, as the sign-off's is. Its bad case drops the input delays of
+  ``s_axis_tvalid`` from the functional view and must be rejected.
 * The sign-off command's coverage check needs 90% of lines and branches and
   passes. Its mutation check, run alone on the twelve runs above, catches 28
   of 30 mutants over all modules (one more proved equivalent) and 20 of 20 in

@@ -8,6 +8,36 @@ tree the clocks are ideal. Cell counts are those of the synthesized netlist
 The fakeram Liberty view is typical only, so every figure that rests on the
 macros' timing is an estimate.
 
+Releases
+--------
+
+Each release is the hand-off configuration run with ``--release`` from a
+clean checkout, after ``make signoff`` on the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - verdict
+   * - 1.0
+     - 08dcee7
+     - r13
+     - SIGNOFF FAIL on the ECO's no-slack-loss goals, by 0.08 ps of setup
+       and 0.05 ps of hold
+   * - 1.1
+     - ddfc230
+     - r15
+     - SIGNOFF PASS, 30 checks
+   * - 1.2
+     - d814d19
+     - r17
+     - SIGNOFF PASS, 30 checks
+
+Table of runs
+-------------
+
 .. list-table::
    :header-rows: 1
 
@@ -198,3 +228,14 @@ macros' timing is an estimate.
      - not run
      - not run
      - r16_sustained_power_window.rst
+   * - r17
+     - d814d19 (clean checkout)
+     - make signoff, release run of the hand-off database
+     - 49,732
+     - 9,571 (placed)
+     - +31.3
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - r17_release.rst

@@ -3,6 +3,7 @@ gyulor_pdm,bench_cycles,39117
 gyulor_pdm,bench_latency_cycles,6184
 gyulor_pdm,bench_pixels_per_kcycle,2000
 gyulor_pdm,bench_workload_end_ns,35475
+gyulor_pdm,bench_workload_first_output_ns,5657
 gyulor_pdm,bench_workload_start_ns,30
 gyulor_pdm,cell_area_um2,9570.94
 gyulor_pdm,core_area_um2,64556.4
@@ -12,7 +13,7 @@ gyulor_pdm,exceptions,12
 gyulor_pdm,hold_slack_ns,0.009905
 gyulor_pdm,max_delays_ns,2.727
 gyulor_pdm,period_ns,0.909
-gyulor_pdm,power_mw,66.8562
+gyulor_pdm,power_mw,70.223
 gyulor_pdm,setup_slack_ns,0.031265
 gyulor_pdm,synth_cells,49732
 gyulor_pdm,timed_endpoints,84594
@@ -21,6 +22,7 @@ gyulor_pdm-eco,bench_cycles,39117
 gyulor_pdm-eco,bench_latency_cycles,6184
 gyulor_pdm-eco,bench_pixels_per_kcycle,2000
 gyulor_pdm-eco,bench_workload_end_ns,35475
+gyulor_pdm-eco,bench_workload_first_output_ns,5657
 gyulor_pdm-eco,bench_workload_start_ns,30
 gyulor_pdm-eco,cell_area_um2,9570.94
 gyulor_pdm-eco,core_area_um2,64556.4
@@ -30,7 +32,7 @@ gyulor_pdm-eco,exceptions,12
 gyulor_pdm-eco,hold_slack_ns,0.009905
 gyulor_pdm-eco,max_delays_ns,2.727
 gyulor_pdm-eco,period_ns,0.909
-gyulor_pdm-eco,power_mw,66.8617
+gyulor_pdm-eco,power_mw,70.2289
 gyulor_pdm-eco,setup_slack_ns,0.031265
 gyulor_pdm-eco,synth_cells,49732
 gyulor_pdm-eco,timed_endpoints,84594
