@@ -269,7 +269,8 @@ rules should time hold into and inside the block with them.
 
 DRC. The kit has no sign-off deck. The sign-off runs the flow's KLayout deck
 on a sample of the die's 10 um windows (135 of 675 in the release run, and
-another draw of 135 with ``--seed 2`` in run r17, both clean), and counts
+two other draws of 135 with ``--seed 2`` and ``--seed 3`` in run r17, all
+clean), and counts
 without judging the markers of the rules that stock blocks of the kit break
 as well (13 rules, 70,000 to 80,000 markers in a draw). The macros are
 black boxes of their LEF pins. The chip must run its own full DRC on the

@@ -132,8 +132,10 @@ flip-flop's delay, and the 0.95 early net derate leaves them with margin.
 
 ``signoff run signoff/gyulor_pdm_eco.toml --only drc --seed 2`` drew 135 other
 windows of the hand-off GDS in the working tree (38 minutes): no marker in a
-judged rule, and 78,933 stock markers. A third draw was stopped to leave the
-cores to this run. ``.ci/run`` passed on a clean clone of d814d19 in 553 s,
+judged rule, and 78,933 stock markers. A third draw, stopped at first to
+leave the cores to this run, ran after it with ``--seed 3`` (22 minutes): no
+marker in a judged rule, and 79,476 stock markers. The three draws may
+overlap, so they cover at most 405 of the 675 windows. ``.ci/run`` passed on a clean clone of d814d19 in 553 s,
 beside this run.
 
 Not run: DRC on every window, device-level LVS, timing with minimum-RC rules,

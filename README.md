@@ -98,8 +98,8 @@ are a late ECO on the frozen layout.
 The sign-off's pass has limits that come from the kit:
 
 * DRC runs the flow's KLayout deck, as the kit has no sign-off deck, on 135
-  of the die's 675 windows of 10 um (a second draw of 135 other windows with
-  `--seed 2` was clean too, r17). The markers of 13 rules that stock blocks
+  of the die's 675 windows of 10 um (two other draws of 135 with `--seed 2`
+  and `--seed 3` were clean too, r17). The markers of 13 rules that stock blocks
   of the kit break as well (79,980 in the release draw) are counted and not
   judged. The chip must run its own full DRC on the merged GDS.
 * LVS holds each cell to its library layout and traces the GDS's metal and
