@@ -1,7 +1,22 @@
 # Gyulor-PDM implementation
 
 TOP := gyulor_pdm
-BUILD := build/flow
+
+# Speed grade: 1100 (release 1.2) or 1250. The 1.25 GHz grade reads its own design description,
+# constraints, grid and layout settings, and builds in a folder of its own.
+GRADE ?= 1100
+ifeq ($(GRADE),1100)
+GRADE_BUILD := build
+MODE_SDC := constraints
+VTS := RVT LVT
+else ifeq ($(GRADE),1250)
+GRADE_BUILD := build/grade_1250
+MODE_SDC := constraints/grade_1250
+VTS := RVT LVT SLVT
+else
+$(error GRADE is 1100 or 1250, not $(GRADE))
+endif
+BUILD := $(GRADE_BUILD)/flow
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -9,11 +24,11 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-# ASAP7 views: slow corner, RVT and LVT, macros' view last
+# ASAP7 views: slow corner, RVT and LVT (and SLVT in the 1.25 GHz grade), macros' view last
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach vt,RVT LVT,\
+SLOW_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -24,10 +39,17 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ifeq ($(GRADE),1250)
+LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+endif
 
+ifeq ($(GRADE),1100)
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_SDC := constraints/flow.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+else
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_$(GRADE).json"))["files"]))')
+endif
+FLOW_SDC := $(MODE_SDC)/flow.sdc
+SDC_FILES := $(sort $(wildcard $(MODE_SDC)/*.sdc))
 
 # Settings that the layout scripts read
 export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
@@ -38,6 +60,11 @@ export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_TOOL_PROCS := $(LAYOUT_PROCS)
+ifeq ($(GRADE),1100)
+export FLOW_PDN := flow/pdn.tcl
+else
+export FLOW_PDN := flow/grade_$(GRADE)/pdn.tcl
+endif
 
 .PHONY: ci model-test sram-wrapper-test function-checks early-check synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
 
@@ -60,11 +87,32 @@ $(MACRO_POWER_VIEW): $(LIB_DIR)/fakeram_256x128.lib
 # Landing checks: the model, the macro model, the sign-off command's function checks, the
 # flow through global placement with equivalence, the early sign-off of that layout, and
 # the floorplan check with its bad case
+ifeq ($(GRADE),1100)
 SIGNOFF_CONFIG := signoff/gyulor_pdm.toml
-SIGNOFF_OUT := build/signoff_ci
+else
+SIGNOFF_CONFIG := signoff/gyulor_pdm_$(GRADE).toml
+endif
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff_ci
+SIGNOFF_RUNS := $(GRADE_BUILD)/signoff
+ifeq ($(GRADE),1100)
+HANDOFF_SIGNOFF := $(SIGNOFF_RUNS)/$(TOP)-eco
+else
+HANDOFF_SIGNOFF := $(SIGNOFF_RUNS)/$(TOP)_$(GRADE)
+endif
 
-ci: model-test sram-wrapper-test function-checks ci-flow early-check check-floorplan-bad
+# The 1.25 GHz grade runs its own function checks, flow, equivalence and early sign-off, and the
+# files that the 1.1 GHz grade reads are held to release 1.2
+ifeq ($(GRADE),1100)
+ci: model-test sram-wrapper-test function-checks ci-flow early-check check-floorplan-bad check-release-files check-release-files-bad
+	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: all landing checks passed"
+else
+ci: ci-grade
+endif
+
+.PHONY: ci-grade
+ci-grade: function-checks ci-flow early-check
+	@echo "ci: landing checks of the $(GRADE) MHz grade passed"
 
 model-test:
 	python3 -m unittest model/test_model.py
@@ -85,11 +133,19 @@ place: $(RESULTS)/place.odb
 image: $(RESULTS)/place.png
 ci-flow: global equivalence
 	python3 scripts/check_floorplan.py --unlegalized --def $(RESULTS)/global_place.def --reports $(REPORTS) \
-	  --chains $(RESULTS)/scan_chains.tsv --flow flow $(LEFS)
+	  --chains $(RESULTS)/scan_chains.tsv --flow flow $(FLOORPLAN_TARGETS) $(LEFS)
 equivalence: $(BUILD)/equivalence/passed
 check-floorplan: $(RESULTS)/place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/place.def --reports $(REPORTS) \
-	  --chains $(RESULTS)/scan_chains.tsv --flow flow $(LEFS)
+	  --chains $(RESULTS)/scan_chains.tsv --flow flow $(FLOORPLAN_TARGETS) $(LEFS)
+
+# The 1.25 GHz grade fills the slot of the 1.1 GHz grade, so its outline is held to that box and
+# its utilization follows from its cells, up to the bound at which the plan is reconsidered
+ifeq ($(GRADE),1100)
+FLOORPLAN_TARGETS :=
+else
+FLOORPLAN_TARGETS := --die-width 149.58 --max-utilization 0.60
+endif
 
 # The floorplan check must reject a layout that breaks the targets
 BAD_FLOORPLAN := tests/cases/floorplan_bad
@@ -98,6 +154,24 @@ check-floorplan-bad:
 	  --chains $(BAD_FLOORPLAN)/scan_chains.tsv --flow $(BAD_FLOORPLAN) $(LEFS); then \
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	else echo "the floorplan check rejects the bad layout, as it must"; fi
+
+# The files that the 1.1 GHz grade reads must stay as release 1.2 has them: its own files byte for
+# byte, the shared scripts but for the grade variable, and the commands that make runs for it.
+# scripts/release_files.py record made the reference from the release's commit. The bad case is a
+# copy of the tree in which the core clock of constraints/clocks.sdc is made 800 ps.
+RELEASE_FILES := tests/cases/release_1_2
+RELEASE_FILES_BAD := $(GRADE_BUILD)/release_files_bad
+.PHONY: check-release-files check-release-files-bad
+check-release-files:
+	python3 scripts/release_files.py check --reference $(RELEASE_FILES)
+
+check-release-files-bad:
+	@rm -rf $(RELEASE_FILES_BAD) && mkdir -p $(RELEASE_FILES_BAD)/tree
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(RELEASE_FILES_BAD)/tree
+	@sed -i 's/-period 909 /-period 800 /' $(RELEASE_FILES_BAD)/tree/constraints/clocks.sdc
+	@python3 scripts/release_files.py check --reference $(RELEASE_FILES) --tree $(RELEASE_FILES_BAD)/tree \
+	  > $(RELEASE_FILES_BAD)/result.txt 2>&1; \
+	  $(call expect_rejection,$(RELEASE_FILES_BAD)/result.txt,MISS constraints/clocks.sdc differs from release 1.2,release files with the core clock changed)
 
 # Stamp of a stage: the hash of its input files and settings. It is rewritten only when that hash
 # changes, so a stage runs again only when the content of its inputs does, not their dates.
@@ -128,7 +202,7 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 	@cat $(RESULTS)/synth_counts.txt
 
 # Floorplan, power grid and scan flops
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl $(FLOW_PDN) flow/scan_swap.tcl
 $(STAMPS)/floorplan.hash: $(RESULTS)/synth.v FORCE
 	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS))
 
@@ -223,6 +297,7 @@ $(RESULTS)/final.gds: $(STAMPS)/gds.hash
 $(RESULTS)/final.png: $(RESULTS)/final.def flow/route_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=200 $(PICTURE) flow/route_image.tcl > $(LOGS)/final_image.log 2>&1
 
+ifeq ($(GRADE),1100)
 # Hot-spot straps: a metal-only ECO on a copy of the final database, which is the hand-off database
 # that signoff/gyulor_pdm_eco.toml signs off. The block's own scripts stay as they are.
 HANDOFF := build/eco
@@ -259,15 +334,30 @@ $(HANDOFF_RESULTS)/final.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
 $(HANDOFF_RESULTS)/final_small.png: $(HANDOFF_RESULTS)/final.def flow/route_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=90 $(PICTURE) flow/route_image.tcl > $(LOGS)/handoff_small_image.log 2>&1
 
+else
+# The 1.25 GHz grade has no late strap ECO: its hand-off database is the final layout, whose grid
+# carries the grade's power from the floorplan on
+HANDOFF := $(GRADE_BUILD)
+HANDOFF_RESULTS := $(RESULTS)
+
+.PHONY: handoff handoff-images
+handoff: $(FINAL_RESULTS) $(RESULTS)/final.gds
+
+handoff-images: $(RESULTS)/final.png $(RESULTS)/final_small.png
+
+$(RESULTS)/final_small.png: $(RESULTS)/final.def flow/route_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=90 $(PICTURE) flow/route_image.tcl > $(LOGS)/final_small_image.log 2>&1
+endif
+
 # Pictures for the run records, titled with the run and commit: the placement by unit (also small,
 # for the README), the supply straps of the upper leg, and the static drop on both rails before and
 # after the hot-spot straps, from the voltage files of the sign-off runs, on one scale
-PICTURES := build/pictures
+PICTURES := $(GRADE_BUILD)/pictures
 PICTURE_RUN ?= working tree
 PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
 PICTURE_TITLE = run $(PICTURE_RUN), commit $(PICTURE_COMMIT)
-IR_BEFORE ?= build/signoff/$(TOP)/ir
-IR_AFTER ?= build/signoff/$(TOP)-eco/ir
+IR_BEFORE ?= $(SIGNOFF_RUNS)/$(TOP)/ir
+IR_AFTER ?= $(HANDOFF_SIGNOFF)/ir
 IR_SCALE_MV := 22
 IR_LIMIT_MV := 16.8
 ir_picture = $(KLAYOUT_PYTHON) scripts/ir_picture.py $(1)/$(2).voltage.csv --def $(3) \
@@ -300,7 +390,7 @@ VIEW_SPEF := $(VIEWS)/$(TOP).spef
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SPEF)
 VIEW_INPUTS = FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SPEF=$(VIEW_SPEF)
 # Mode $(1)
-view_constraints = $(call run,views_$(1),FLOW_VIEW_STEP=constraints FLOW_SDC=constraints/$(1).sdc \
+view_constraints = $(call run,views_$(1),FLOW_VIEW_STEP=constraints FLOW_SDC=$(MODE_SDC)/$(1).sdc \
   FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$(1).sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) $(LAYOUT) flow/views.tcl)
 # Corner $(1)
 view_model = $(call run,views_$(1),FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_STEP=model \
@@ -356,7 +446,7 @@ TYPICAL_VDD := 0.7
 $(REPORTS)/ir/VDD.voltage.csv: $(RESULTS)/final.odb $(RESULTS)/final.spef $(RESULTS)/final.def flow/ir.tcl scripts/bump_sources.py
 	@mkdir -p $(@D)
 	python3 scripts/bump_sources.py $(RESULTS)/final.def --vsrc VDD $(@D)/VDD.sources --volts $(TYPICAL_VDD) > /dev/null
-	$(call run,ir,FLOW_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS))" FLOW_SDC=constraints/func.sdc FLOW_DB_IN=$(RESULTS)/final.odb \
+	$(call run,ir,FLOW_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS))" FLOW_SDC=$(MODE_SDC)/func.sdc FLOW_DB_IN=$(RESULTS)/final.odb \
 	  FLOW_SPEF=$(RESULTS)/final.spef FLOW_REPORTS=$(REPORTS)/ir IR_NET=VDD IR_SUPPLY=$(TYPICAL_VDD) \
 	  IR_SOURCES=$(@D)/VDD.sources IR_VOLTAGES=$@ $(LAYOUT) flow/ir.tcl)
 
@@ -379,19 +469,19 @@ FORCE:
 # parasitics yet. Each check exits 1 when it finds its target missed and 2 when it cannot run, and
 # each bad case passes only when its check rejects it.
 CHECK_STAGE ?= final
-CHECKS := build/checks
+CHECKS := $(GRADE_BUILD)/checks
 CHECK_THREADS ?= 3
 ifeq ($(CHECK_STAGE),final)
-CHECK_RESULTS ?= build/eco/results
+CHECK_RESULTS ?= $(HANDOFF_RESULTS)
 else
 CHECK_RESULTS ?= $(RESULTS)
 endif
 CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
-CHECK_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_LEFS := $(LEFS) $(filter-out $(LEFS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
 CHECK_TIMEOUT := timeout 1800
-CORE_PERIOD_NS := 0.909
+CORE_PERIOD_NS := $(if $(filter 1100,$(GRADE)),0.909,0.8)
 
 # One SPEF serves every corner: on the hand-off database the views' extraction, which the sign-off
 # times too. Before routing the clock check estimates wires from placement.
@@ -558,7 +648,7 @@ TIMER = openroad -no_init -threads 1 -exit
 
 # Corner $(1), mode $(2), folder $(3), extra script $(4)
 clock_tree = mkdir -p $(3) && { CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_OUT=$(3) CLOCK_DEF=$(CHECK_DEF) \
-  CLOCK_SDC=constraints/$(2).sdc CLOCK_SPEF=$(CHECK_SPEF_$(1)) CLOCK_LEFS="$(CHECK_LEFS)" \
+  CLOCK_SDC=$(MODE_SDC)/$(2).sdc CLOCK_SPEF=$(CHECK_SPEF_$(1)) CLOCK_LEFS="$(CHECK_LEFS)" \
   CLOCK_LIBS="$(call timing_libs,$(1))" CLOCK_PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_EXTRA=$(4) \
   $(CHECK_TIMEOUT) $(TIMER) scripts/clock_tree.tcl > $(3)/session.log 2>&1; status=$$?; \
   grep -E '^$(1) $(2):' $(3)/session.log; \
@@ -589,15 +679,15 @@ check-clock-tree-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
 # come within 1 ps of the sign-off's on the same database. SDC_READBACK_REPORT may name the
 # report.json of another sign-off run of the hand-off database, and SDC_READBACK_SPEF other
 # parasitics of it.
-SDC_READBACK_REPORT ?= build/signoff/$(TOP)-eco/report.json
+SDC_READBACK_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
 SDC_READBACK_SESSIONS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),sdc-readback-$(corner)-$(mode)))
 SDC_READBACK_SPEF ?= $(VIEWS)/$(TOP).spef
 SDC_READBACK_VIEWS := $(VIEWS)/$(TOP).v $(SDC_READBACK_SPEF)
-SDC_READBACK_DRIVER := $(shell sed -n 's/^set_driving_cell \(.*\) \[all_inputs\]$$/\1/p' constraints/common.sdc)
+SDC_READBACK_DRIVER := $(shell sed -n 's/^set_driving_cell \(.*\) \[all_inputs\]$$/\1/p' $(MODE_SDC)/common.sdc)
 
 # Corner $(1), mode $(2), SDC $(3), folder $(4)
 sdc_readback = mkdir -p $(4) && \
-  { test -n "$(SDC_READBACK_DRIVER)" || { echo "sdc readback $(1) $(2): CANNOT RUN: no input driver in constraints/common.sdc"; exit 2; }; } && \
+  { test -n "$(SDC_READBACK_DRIVER)" || { echo "sdc readback $(1) $(2): CANNOT RUN: no input driver in $(MODE_SDC)/common.sdc"; exit 2; }; } && \
   for file in $(SDC_READBACK_VIEWS) $(3); do \
     test -s $$file || { echo "sdc readback $(1) $(2): CANNOT RUN: no $$file, see make views"; exit 2; }; done && \
   { READBACK_CORNER=$(1) READBACK_MODE=$(2) READBACK_OUT=$(4) READBACK_TOP=$(TOP) READBACK_LEFS="$(CHECK_LEFS)" \
@@ -705,7 +795,7 @@ check-equivalence-bad:
 # run on the RTL checks it and finds the window from the first input beat to the last output beat,
 # and a run on the netlist writes the activity of that window and ends with it. The testbench reads
 # its workload from tests/cases/workload under the folder that it runs in, so each case has its own.
-POWER_VIRUS := build/power_virus
+POWER_VIRUS := $(GRADE_BUILD)/power_virus
 POWER_CASE ?= workload
 POWER_OTHER := scene
 POWER_SCOPE := gyulor_pdm_tb.dut
@@ -768,7 +858,7 @@ power_check = { test -f $(POWER_VIRUS)/$(1)/activity.saif -a -f $(POWER_VIRUS)/$
   mkdir -p $(POWER_VIRUS)/$(1)/power && \
   sed -e 's/\\\././g' -e 's/\\\$$/$$/g' $(POWER_VIRUS)/$(1)/activity.saif > $(POWER_VIRUS)/$(1)/power/activity.saif && \
   { POWER_OUT=$(POWER_VIRUS)/$(1)/power POWER_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(POWER_LIBS)" \
-    POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=constraints/func.sdc POWER_SPEF=$(CHECK_SPEF) \
+    POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=$(MODE_SDC)/func.sdc POWER_SPEF=$(CHECK_SPEF) \
     POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_SAIF=$(POWER_VIRUS)/$(1)/power/activity.saif \
     $(POWER_TIMEOUT) $(TIMER) scripts/power_virus.tcl > $(POWER_VIRUS)/$(1)/power.log 2>&1 || \
     { tail -5 $(POWER_VIRUS)/$(1)/power.log; echo "power virus $(1): CANNOT RUN: the power session failed"; exit 2; }; } && \
@@ -794,16 +884,19 @@ power-virus-compare:
 
 # Sign-off: every stage to GDS, the hot-spot ECO, the hand-off views, the sign-off command's whole
 # run on the block as the flow builds it and on the hand-off database, and the project's own checks
-# on the hand-off database. Misses stand in signoff/pending.
+# on the hand-off database. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff then
+# signs off the 1.25 GHz grade, whose final layout is its hand-off database.
 SIGNOFF_ECO_CONFIG := signoff/gyulor_pdm_eco.toml
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-block signoff-handoff
+ifeq ($(GRADE),1100)
 signoff: signoff-layout handoff views
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-block || status=1; \
 	  $(MAKE) --no-print-directory signoff-handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
 	  exit $$status
 
 signoff-block: signoff-layout
@@ -811,3 +904,15 @@ signoff-block: signoff-layout
 
 signoff-handoff: signoff-layout handoff
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)-eco
+else
+signoff: signoff-layout views
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-block || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+signoff-block: signoff-layout
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(HANDOFF_SIGNOFF)
+
+signoff-handoff: signoff-block
+endif

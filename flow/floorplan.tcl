@@ -235,7 +235,7 @@ foreach term [$block getBTerms] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-source [file join [file dirname [info script]] pdn.tcl]
+source $::env(FLOW_PDN)
 
 global_connect
 

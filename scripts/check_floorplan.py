@@ -80,6 +80,10 @@ def main():
     parser.add_argument("--reports", required=True, help="reports folder with floorplan/floorplan.txt")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    parser.add_argument("--die-width", type=float,
+                        help="box width of a slot that the layout must fill exactly (um)")
+    parser.add_argument("--max-utilization", type=float,
+                        help="bound on the utilization at the floorplan, in place of the starting target")
     parser.add_argument("--unlegalized", action="store_true",
                         help="cells are not yet legalized: those over a keep-out are counted, not judged")
     parser.add_argument("lefs", nargs="+")
@@ -102,6 +106,8 @@ def main():
     expected = {(0, 0), (width, 0), (width, height), (half, height), (half, waist), (0, waist)}
     corners = {(round(x, 3), round(y, 3)) for x, y in design["die"]}
     expect(abs(height - 3 * width) < 0.01, f"die is {width} x {height} um, not 1:3")
+    if args.die_width is not None:
+        expect(abs(width - args.die_width) < 0.001, f"die is {width} um wide, not the slot's {args.die_width} um")
     expect(corners == {(round(x, 3), round(y, 3)) for x, y in expected},
            f"die outline {sorted(corners)} is not the L with the northwest quarter cut out")
 
@@ -111,8 +117,12 @@ def main():
         for line in report:
             key, value = line.split()
             figures[key] = float(value)
-    expect(abs(figures["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"utilization at the floorplan {figures['utilization']:.3f}, target {UTILIZATION}")
+    if args.max_utilization is None:
+        expect(abs(figures["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
+               f"utilization at the floorplan {figures['utilization']:.3f}, target {UTILIZATION}")
+    else:
+        expect(figures["utilization"] <= args.max_utilization,
+               f"utilization at the floorplan {figures['utilization']:.3f}, above {args.max_utilization}")
     expect(abs(figures["die_width_um"] - width) < 0.01, "floorplan report and DEF disagree on the width")
 
     # Notch: no row and no cell in the northwest quarter. Before legalization cells may still stand
