@@ -65,6 +65,8 @@ export FLOW_PDN := flow/pdn.tcl
 else
 export FLOW_PDN := flow/grade_$(GRADE)/pdn.tcl
 endif
+# Fillers of every threshold voltage in use, since a filler must match the implant of its neighbours
+export FLOW_FILLERS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(subst VT,,$(vt)) FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)))
 
 .PHONY: ci model-test sram-wrapper-test function-checks early-check synth floorplan global place ci-flow equivalence check-floorplan check-floorplan-bad image versions clean-flow FORCE
 
@@ -286,6 +288,9 @@ $(FINAL_RESULTS) &: $(STAMPS)/final.hash
 # GDS of the final DEF with the cells' layouts. The kit's fakeram has no layout, so it stays an
 # empty cell that the decks take as a black box of its LEF pins.
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+ifeq ($(GRADE),1250)
+CELL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(STAMPS)/gds.hash: $(RESULTS)/final.def FORCE
 	$(call stamp,$< flow/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LEFS),$(KLAYOUT_PYTHON))
@@ -365,6 +370,7 @@ ir_picture = $(KLAYOUT_PYTHON) scripts/ir_picture.py $(1)/$(2).voltage.csv --def
   --title '$(2) drop $(4) the hot-spot straps\n$(PICTURE_TITLE)' --out $(PICTURES)/ir_$(5)_$(2).png
 
 .PHONY: pictures
+ifeq ($(GRADE),1100)
 pictures: $(HANDOFF_RESULTS)/final.def $(RESULTS)/final.def
 	@mkdir -p $(PICTURES)
 	$(KLAYOUT_PYTHON) scripts/design_pictures.py --def $(HANDOFF_RESULTS)/final.def --frozen-def $(RESULTS)/final.def \
@@ -372,6 +378,18 @@ pictures: $(HANDOFF_RESULTS)/final.def $(RESULTS)/final.def
 	  --placement $(PICTURES)/placement.png --supply $(PICTURES)/supply.png --small $(PICTURES)/placement_small.png
 	$(foreach net,VDD VSS,$(call ir_picture,$(IR_BEFORE),$(net),$(RESULTS)/final.def,before,before) && \
 	  $(call ir_picture,$(IR_AFTER),$(net),$(HANDOFF_RESULTS)/final.def,after,after) &&) true
+else
+# The grade has no strap ECO, so its final layout stands for both layouts and each rail has one map
+pictures: $(RESULTS)/final.def
+	@mkdir -p $(PICTURES)
+	$(KLAYOUT_PYTHON) scripts/design_pictures.py --def $(RESULTS)/final.def --frozen-def $(RESULTS)/final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz grade, $(PICTURE_TITLE)' \
+	  --placement $(PICTURES)/placement.png --supply $(PICTURES)/supply.png --small $(PICTURES)/placement_small.png
+	$(foreach net,VDD VSS,$(KLAYOUT_PYTHON) scripts/ir_picture.py $(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv \
+	  --def $(RESULTS)/final.def --supply $(if $(filter VDD,$(net)),$(TYPICAL_VDD),0) --scale-mv $(IR_SCALE_MV) \
+	  --limit-mv $(IR_LIMIT_MV) --title '$(net) drop, $(GRADE) MHz grade\n$(PICTURE_TITLE)' \
+	  --out $(PICTURES)/ir_$(net).png &&) true
+endif
 
 # Hand-off views of the hand-off database: the SDC of each mode without driving cells, each corner's
 # Liberty model from the functional SDC in a session of its own, and the LEF abstract with the slow

@@ -100,7 +100,7 @@ if {$needs_repair && $::eco_repair} {
   repair_on_routed_wires 0 $hold_margin $reports/eco_route_drc.rpt
 
   # Fill again, then route what the edits and repair left without wires
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $::env(FLOW_FILLERS)
   global_connect
 }
 set open_nets 0

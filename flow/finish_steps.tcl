@@ -36,7 +36,7 @@ write_def $results/$stem.def
 
 # Netlists: one for simulation and equivalence without taps and fillers, one with every cell and
 # the supply pins
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::env(FLOW_FILLERS)] \
   $results/$stem.v
 write_verilog -include_pwr_gnd $results/${stem}_physical.v
 

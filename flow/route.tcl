@@ -52,7 +52,7 @@ puts $times "antenna_violations $antenna_count"
 
 # Fill every row, with fillers of both thresholds. The kit's filler cells hold only the supply
 # rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $::env(FLOW_FILLERS)
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement_filled.txt
 
