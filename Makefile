@@ -384,7 +384,7 @@ pictures: $(RESULTS)/final.def
 	@mkdir -p $(PICTURES)
 	$(KLAYOUT_PYTHON) scripts/design_pictures.py --def $(RESULTS)/final.def --frozen-def $(RESULTS)/final.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz grade, $(PICTURE_TITLE)' \
-	  --placement $(PICTURES)/placement.png --supply $(PICTURES)/supply.png --small $(PICTURES)/placement_small.png
+	  --placement $(PICTURES)/placement.png --small $(PICTURES)/placement_small.png
 	$(foreach net,VDD VSS,$(KLAYOUT_PYTHON) scripts/ir_picture.py $(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv \
 	  --def $(RESULTS)/final.def --supply $(if $(filter VDD,$(net)),$(TYPICAL_VDD),0) --scale-mv $(IR_SCALE_MV) \
 	  --limit-mv $(IR_LIMIT_MV) --title '$(net) drop, $(GRADE) MHz grade\n$(PICTURE_TITLE)' \

@@ -683,8 +683,8 @@ def main():
     if len(macros) != MACRO_COUNT:
         fail(f"{len(macros)} macros in {arguments.handoff}, where the block has {MACRO_COUNT}")
 
-    base, new = hot_spot_straps(handoff, frozen)
     if arguments.supply:
+        base, new = hot_spot_straps(handoff, frozen)
         leg_box(handoff["die"])
 
     # Logic cells: neither macros nor tap, fill or decap cells
