@@ -6,6 +6,8 @@ readings that worked concrete cases through it by arithmetic. A second set of
 cases came later from a reading of the plan against the statement of work.
 Each finding below has the fix that the plan took, or the reason for none, and
 the test or run that covers it. Test runs are named as in ``design.json``.
+The plan's section on the 1.25 GHz grade and its limits were read the same
+way, and rows S1 to L2 hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,74 @@ the test or run that covers it. Test runs are named as in ``design.json``.
      - The README status and the integration notes state each limit where the
        figure is given, and what chip integration must run itself.
      - README "Status"; integration notes, "What was run on the views"
+   * - S1
+     - An added stage matched only inside its own unit misaligns the merge.
+       A register in the gradient's four-term sums makes that unit one stage
+       deeper than the guide, so pair n is interpolated with the direction of
+       pair n - 1. A stage in the root or divide does the same to the angle,
+       which takes S1 and S2 from a tap of the degree path.
+     - serious
+     - Every added stage is matched on every path up to its merge point
+       (gradient with guide at the interpolator, degree with angle at the
+       output packing). No stage is added, since the grade meets 800 ps
+       without one.
+     - the testbench of release 1.2, unchanged, on the grade's RTL and final
+       netlist (every run, the workload and the random runs against the
+       model). The alignment is that of release 1.2, as no stage is added
+       (r19).
+   * - S2
+     - Straps over the upper leg alone leave the lower leg over the bar.
+       Release 1.2's worst VSS pin, at (75.1, 165.8) um between the upper row
+       of macros, has 15.9 mV at 70.2 mW, which is about 18.0 mV (2.58%) at
+       the grade's 80 mW against 16.8 mV.
+     - serious
+     - The grade's grid has M6 and M7 at 10.8 um over the whole L from the
+       floorplan on, for about 80 mW, and no late strap ECO.
+     - the grade's grid (``flow/grade_1250/pdn.tcl``) from the floorplan on,
+       the drop estimate on its first routed database (r20) and the
+       sign-off's ``ir`` check of the grade
+   * - S3
+     - A define or parameter for the grade edits the files that rebuild
+       release 1.2, whose hand-off configuration holds absolute goals on the
+       rebuilt layout (setup at least +31.265 ps, hold at least +9.905 ps).
+       Any change there can fail them even with equal netlists.
+     - serious
+     - The grade is chosen by its own design description, constraints, grid
+       and sign-off configuration (``make GRADE=1250``). The files of the
+       1.1 GHz grade stay as release 1.2 has them, and shared scripts gain a
+       grade variable only where the 1.1 GHz build runs the same commands.
+     - ``make check-release-files`` in CI, with its bad case (an 800 ps core
+       clock in ``constraints/clocks.sdc``), and ``make signoff`` of the
+       1.1 GHz grade repeating release 1.2's verdicts and figures
+   * - M1
+     - The first timing measure was partly spent. Synthesis already maps to
+       RVT and LVT, and the worst gradient paths are LVT, so only SLVT is
+       left among the threshold voltages.
+     - minor
+     - Measures reordered: SLVT on the critical paths, then sizing and
+       placement, then pipeline stages.
+     - r19 (SLVT on the critical paths suffices, +30.8 ps placed against
+       +12.7 ps without, 9.3% of instances SLVT)
+   * - M2
+     - The starting utilization of 52% cannot be held in the fixed outline.
+       One matched stage in the gradient and guide units brings about 52.4%,
+       and upsizing more.
+     - minor
+     - Utilization follows from the grade's cells and is recorded. Above
+       about 60% at the floorplan the architecture is reconsidered.
+     - the grade's floorplan check, which fails above 60% (51.9% in r19 and
+       r20)
+   * - L1
+     - A macro power of 1.7 mW lay just under the specification's 1.5 mW
+       scaled to 800 ps (1.705 mW).
+     - minor
+     - 1.71 mW a macro in the grade's locked limits.
+     - the locked 1.71 mW and the sign-off's ``power`` check of the grade
+   * - L2
+     - With only a maximum die area, a smaller or different outline would
+       pass, although the grade must fill the same slot.
+     - minor
+     - The die area is held from both sides (67,120 to 67,125 um2), and the
+       floorplan check holds the L, the pin edges and the macros' rows.
+     - the locked die-area goal of the grade, and the grade's floorplan check
+       at a die width of 149.58 um

@@ -6,7 +6,10 @@ Gyulor-PDM is handed to chip integration as one hard block, an L of 149.58 by
 sensor receiver. This page says what the chip must provide and what it may
 assume. The port list, the register map and the behaviour at the pins are in
 the Gyulor-PDM interface document. Every figure below names the run or the
-report that it comes from, or is the specification's.
+report that it comes from, or is the specification's. The block comes in two
+speed grades for the same slot. This page describes the 1.1 GHz grade of
+release 1.2, and "Speed grade 1.25 GHz" at the end gives what differs for the
+other.
 
 The views come from the hand-off database, which is the block's final layout
 with the hot-spot supply straps of the ECO stage (``make handoff``).
@@ -378,3 +381,82 @@ chosen for SS and FF together. The sign-off's own reference differs by the
 
 The sign-off's own checks of the r17 hand-off database, its timing, power,
 drop, DRC and LVS among them, are in the release record r17.
+
+Speed grade 1.25 GHz
+--------------------
+
+The block also comes in a 1.25 GHz grade for the same slot, and the chip
+carries one grade in each slot. The grade's first layout (run r20) has the
+same L and every pin at the position given under "Placement and pins", and
+its grid keeps the M8 and M9 mesh, so its M9 supply pins lie under the same
+bumps. The macros, the obstructions, the resets, the test pins and the
+interface are as for the 1.1 GHz grade. What differs for the chip is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz grade (release 1.2)
+     - 1.25 GHz grade
+   * - ``core_clk``, ``lite_clk``
+     - 909 ps, 1,818 ps
+     - 800 ps, 1,600 ps
+   * - stream and register port delays
+     - 360, 455 and 820 ps
+     - the same
+   * - test pins, chain 15 (40% of the period)
+     - 363.6 ps, 727.2 ps
+     - 320 ps, 640 ps
+   * - power virus over its stream
+     - 70.2 mW (run r16)
+     - 81.7 mW (run r20)
+   * - worst static drop, VDD and VSS
+     - 15.7 and 15.9 mV (run r16)
+     - 14.2 and 12.5 mV (run r20)
+   * - M6 and M7 straps
+     - 21.6 um pitch, halved from y = 202.8 um up by the hot-spot ECO
+     - 10.8 um pitch over the whole L
+   * - hand-off database
+     - final layout with the hot-spot ECO (``make handoff``)
+     - final layout (``make GRADE=1250 handoff``)
+   * - views
+     - ``make views``, in ``build/eco/views``
+     - ``make GRADE=1250 views``, in ``build/grade_1250/views``
+   * - threshold voltages
+     - RVT, LVT
+     - RVT, LVT, SLVT
+
+Clocks and resets. The rest of "Clocks" holds for the grade, including the
+limit of 20 ps between the rising edges of the two clock pins. The resets
+keep their minimum of four cycles of their own clock, which is now 3.2 ns for
+``core_rst_n`` and 6.4 ns for ``lite_rst_n``.
+
+Port timing. The stream and register port delays are set by the neighbours'
+own timing and wires, so they keep their values in ps, and the block keeps
+109 ps less of each ``core_clk`` period than the 1.1 GHz grade does. Minimum
+delays, drivers and loads are as under "Port timing".
+
+Power and drop. The specification planned the grade's virus power at about
+80 mW, 59.0 mW of cells (release 1.2's 51.96 mW scaled by 909 / 800) and
+20.5 mW of macros (twelve at 1.71 mW, the 1.5 mW scaled with the access
+rate). The sign-off measured 81.7 mW on the grade's first layout (run r20),
+61.2 mW of it in the cells, SLVT leakage included. The macros' share rests on
+their estimated power, so both figures are estimates. The block's own
+drop must stay under 2.4% (16.8 mV) at the virus power, as for release 1.2,
+and the chip's share of the 3% follows from it in the same way once it is
+measured.
+
+Grid. The grade's M6 and M7 straps are at 10.8 um over the whole L from the
+floorplan on, and no strap ECO follows, so its hand-off database is its final
+layout. The LEF's M9 pins are the straps as drawn.
+
+SLVT. The grade uses SLVT cells beside RVT and LVT (9.3% of all instances in
+run r19, against the specification's 25%), and its rows hold fillers of all
+three threshold voltages. The Liberty models of the block cover them, but
+flat timing with the grade's netlist needs the kit's SLVT libraries as well.
+
+Views. ``make GRADE=1250 views`` writes the grade's views to
+``build/grade_1250/views``, with the same file names as in "Views", so only
+the folder tells the grades apart. None of the grade's views has been written
+or read back yet, and its figures of the hand-off database (insertion, mean
+clock arrival, read-back slack) are not measured yet.

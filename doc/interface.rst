@@ -191,6 +191,28 @@ register ports follow AXI4-Stream and AXI4-Lite.
 Clocks and resets
 -----------------
 
+The block comes in two speed grades for the same slot, which differ only in
+their clock periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``lite_clk``
+     - scan shift
+   * - 1.1 GHz (release 1.2)
+     - 909 ps
+     - 1,818 ps
+     - 10 ns
+   * - 1.25 GHz
+     - 800 ps
+     - 1,600 ps
+     - 10 ns
+
+Everything else in this document holds for both grades, and every figure
+given in cycles stays the same in cycles.
+
 ``lite_clk`` is ``core_clk`` divided by two outside the block. Every rising edge
 of ``lite_clk`` coincides with a rising edge of ``core_clk`` at the pins, within
 the skew stated in the integration notes. All paths between the two clocks are
@@ -345,7 +367,22 @@ Throughput and latency. With ``m_axis_tready`` held high and input beats
 every cycle, the output carries one beat (two pixels) every cycle from the
 first result beat of a frame to its last. The first result beat of a frame
 leaves at most ``3 * WIDTH / 2 + 64`` cycles after the frame's first input
-beat is accepted.
+beat is accepted. At a width of 4,096 the limit is 6,208 cycles, and the
+block takes 6,184 (run r17). Both grades have the same pipeline, so the cycles
+are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - limit
+     - taken by the block
+   * - 1.1 GHz
+     - 6,208 cycles, 5.64 us
+     - 6,184 cycles, 5.62 us
+   * - 1.25 GHz
+     - 6,208 cycles, 4.97 us
+     - 6,184 cycles, 4.95 us
 
 After the last beat of a frame the engine runs three flush lines and two
 beats on its own to output the frame's last three lines. A start of frame is

@@ -8,6 +8,8 @@ angles that each pixel lacks, and returns S0, S1, S2, the degree and the angle
 of linear polarization for every pixel, two pixels a cycle. It is one flat
 ASAP7 block of about 50,000 cells and twelve ``fakeram_256x128`` macros,
 clocked at 1.1 GHz, sized for a 12-megapixel sensor at 160 frames per second.
+A second speed grade at 1.25 GHz for the same slot is described in "Speed
+grade 1.25 GHz".
 
 Ports, registers and the behaviour at the pins are in the Gyulor-PDM
 interface document. This page covers the algorithm, the pipeline, the memory,
@@ -638,6 +640,310 @@ vias. No signal net is routed again, and the worst setup and hold slack of
 every mode equal those of the frozen layout to the picosecond's thousandth
 (r14). Over the whole run, fill of the first lines included, the same
 straps gave 2.10% and 2.08% at 66.9 mW (r14, r15).
+
+Speed grade 1.25 GHz
+--------------------
+
+The block also comes in a 1.25 GHz grade (800 ps), for a processor whose
+12-megapixel four-angle sensor runs at 180 frames per second. That sensor
+gives 12e6 x 180 / 2 = 1.08e9 beats a second. At 160 frames per second the
+1.1 GHz grade has 14.6% more cycles than beats (1.1e9 against 0.96e9), which
+is the allowance for blanking, and the same allowance at 180 frames per second
+asks for 1.08e9 x 1.146 = 1.238 GHz.
+
+The grade goes into the same slot of the processor, so all that the
+neighbours see stays as it is: the outline of 149.58 by 448.74 um, the pins
+and their edges, the macros and their places, the interfaces, the register
+map, the modes and the latency limit in cycles. The port delays are set by the
+neighbours' own timing and wires, so they stay the same in ns. The clock
+uncertainties (27 ps setup, 8 ps hold), scan shift at 100 MHz and the clock
+tree limits (80 ps of skew, 350 ps of insertion for ``core_clk`` and 420 ps
+for ``lite_clk``) stay as well. Everything else in this specification holds
+for the grade, except what this section gives.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.1 GHz grade
+     - 1.25 GHz grade
+   * - ``core_clk``
+     - 909 ps
+     - 800 ps
+   * - ``lite_clk`` (``core_clk`` divided by two)
+     - 1,818 ps
+     - 1,600 ps
+   * - ``scan_clk``
+     - 10 ns
+     - 10 ns
+
+Each reset pin must reach its synchronizer within one period of its own
+clock, counted from the pin, which is now 800 ps for ``core_rst_n`` and
+1,600 ps for ``lite_rst_n``.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+We take the budgets of "Timing budgets" again at 800 ps. Because the port
+delays keep their values in ns, the block loses the whole 109 ps of each
+``core_clk`` period (218 ps of each ``lite_clk`` period) on its side of every
+port. The test pins keep 40% of the period outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - period
+     - taken outside the block or by the macro
+     - left in the block
+   * - macro read data to the bank-select register
+     - 800 ps
+     - 27 ps uncertainty, 240 ps access (218 ps with the 10% derate)
+     - 533 ps for the read bus, the 4:1 select and setup
+   * - input stream, pin to the pin register
+     - 800 ps
+     - 27 ps uncertainty, 360 ps input delay
+     - 413 ps
+   * - output stream, clock to pin
+     - 800 ps
+     - 27 ps uncertainty, 455 ps output delay
+     - 318 ps
+   * - register port, each way
+     - 1,600 ps
+     - 27 ps uncertainty, 820 ps
+     - 753 ps
+   * - test pins except chain 15
+     - 800 ps
+     - 27 ps uncertainty, 320 ps (40%)
+     - 453 ps
+   * - ``test_scan_in[15]``, ``test_scan_out[15]``
+     - 1,600 ps
+     - 27 ps uncertainty, 640 ps (40%)
+     - 933 ps
+
+The farthest read pin still needs about 120 ps of buffered wire, the select
+and setup, so the 533 ps leave the memory floorplan as it is. That figure
+rests on the macro's typical-only view and is an estimate.
+
+The logic is the harder part. The worst path of the 1.1 GHz layout takes
+851 ps at SS (909 ps less 27 ps of uncertainty less 31 ps of slack), and at
+800 ps it has 773 ps, so the logic had to get about 9% faster. Synthesis
+already maps the 1.1 GHz grade to RVT and LVT, and the worst gradient paths
+are LVT there. We therefore planned three measures, in this order: SLVT cells
+on the critical paths (15% to 19% faster than LVT a cell at SS), sizing and
+placement, and then pipeline stages in the units that the placed timing names.
+The specification allows SLVT in at most 25% of the instances. A filler must
+match the implant of its neighbours, so the grade fills its rows with SLVT
+fillers as well as RVT and LVT ones.
+
+Run r19 synthesized the unchanged RTL for 800 ps and placed it with ideal
+clocks. Asked for 800 ps, synthesis builds the guide and gradient sums with
+wider carry networks, so it finds part of the 9% by itself. Run r20 is the
+grade's first full layout. Its figures come from the router's own timing on
+its own extraction, not from the sign-off, and every path through a macro in
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - worst setup slack at placement, SS, RVT and LVT
+     - +12.7 ps, 50,453 cells
+     - r19
+   * - worst setup slack at placement, SS, with SLVT
+     - +30.8 ps, 49,732 cells
+     - r19
+   * - SLVT share
+     - 11.4% of the logic cells, 9.3% of all instances
+     - r19
+   * - utilization at the floorplan
+     - 51.9%
+     - r19, r20
+   * - routing violations
+     - 0
+     - r20
+   * - worst setup slack, SS
+     - +23.0 ps
+     - r20
+   * - worst hold slack, FF
+     - +9.7 ps
+     - r20
+   * - ``core_clk`` insertion at SS
+     - 221 to 253 ps (skew 32 ps)
+     - r20
+   * - ``lite_clk`` insertion at SS
+     - 232 to 235 ps, with 9 balance buffers
+     - r20
+
+In both trials of r19 the worst endpoints lie in the guide's vertical sums and
+the gradient's four-term sums, as in release 1.2. The grade synthesizes with
+RVT, LVT and SLVT.
+
+Pipeline stages and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No unit misses at placement (run r19), so no pipeline stage is added. The
+grade keeps the RTL of release 1.2, its cell count and its latency of 6,184
+cycles at a width of 4,096 (run r17) against the limit of 3 x 4,096 / 2 + 64
+= 6,208 cycles. That is 4.95 us at 800 ps, against 5.62 us at 909 ps.
+
+The limit leaves 24 cycles for stages that a later change might add, and each
+matched stage costs one. A stage must be matched on every path up to the next
+merge point, because the parallel paths there are aligned only by their depth.
+The gradient unit has no valid bit of its own and meets the guide at the
+interpolator, so a register in the gradient's four-term sums needs one in the
+guide. Otherwise pair n would be interpolated with the direction of pair
+n - 1. Likewise, the angle takes S1 and S2 from a tap of the degree path's
+delay line and meets the degree at the output packing, so a stage in the root
+or divide needs the tap moved or a stage in the arctangent.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+We plan the grade's power from release 1.2's. Over the virus stream the
+1.1 GHz block draws 70.23 mW, of which the macros take 18.27 mW (run r16,
+sign-off), so the cells take 51.96 mW. Their power scales with the clock,
+which gives 51.96 x 909 / 800 = 59.0 mW at 800 ps. The specification's
+1.5 mW a macro at full access holds at 1.1 GHz and scales with the access
+rate to 1.705 mW, and the locked limits of the grade take 1.71 mW, or 20.5 mW
+for the twelve. The grade thus draws about 80 mW against 70.2 mW, before the
+SLVT leakage and larger cells add to it. These figures are estimates, since
+the macro's power is not characterized.
+
+Static drop scales with the current. Release 1.2's worst VSS pin, at (75.1,
+165.8) um between the upper row of macros and below the hot-spot straps, has
+15.9 mV at 70.2 mW, so at about 80 mW it reaches 18.0 mV (2.58%) against the
+bar of 16.8 mV (2.4%). The upper leg's worst VDD pin, with the straps,
+reaches about 17.8 mV. Straps added over the upper leg alone would therefore
+leave the lower leg over the bar.
+
+The grade's grid (``flow/grade_1250/pdn.tcl``) is built for that current
+across the whole L, over the macro array and the waist as well as the upper
+leg, from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.1 GHz grade
+     - 1.25 GHz grade
+   * - M1, M2
+     - rails on every row
+     - the same
+   * - M5
+     - 0.12 um at 5.4 um, over the macros at 5.2 um
+     - the same
+   * - M6, M7
+     - 0.288 and 0.544 um at 21.6 um, halved over the upper leg by the
+       hot-spot ECO
+     - 0.288 and 0.544 um at 10.8 um over the whole L
+   * - M8, M9
+     - 1.6 um at 8 um
+     - the same
+   * - late straps
+     - hot-spot ECO on the routed database
+     - none
+
+The halved pitch keeps every strap of the 1.1 GHz grid, the M7 pair just
+inside the notch's edge included, and adds a pair between each two, as the
+hot-spot ECO did in the upper leg alone. Run r06 found about half of the drop
+in M5 and M6, and put the halving of M6 and M7 at about 10 mV of the upper
+leg's drop. The added straps take M6 and M7 tracks from the read buses and the
+window's fanout, but they are there from the floorplan on, so placement and
+routing see them and no late change can cost timing. The grade's hand-off
+database is its final layout. Both rails must stay under 16.8 mV with margin.
+The drop was estimated by the sign-off on the grade's first routed database
+(run r20). The virus stream draws 81.7 mW there, 61.2 mW of it in the cells,
+and the worst pins drop 14.2 mV (2.03%) on VDD and 12.5 mV (1.78%) on VSS,
+both in the upper leg over the guide and gradient units. Below the waist no
+pin drops more than 9.8 mV. These rest on the macro's estimated power.
+
+Floorplan
+~~~~~~~~~
+
+The outline is fixed, so utilization at the floorplan follows from the
+grade's cells and is recorded, not set. It is 51.9% in runs r19 and r20,
+against the 52% of release 1.2. Above about 60% the upper leg's routing is at
+risk, and the architecture is reconsidered before the flow goes on. The
+grade's floorplan check fails above 60% and holds the die to the slot's width
+of 149.58 um, besides the L, the pin edges and the macros' rows and sides that
+it checks for both grades.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+Both grades build from one checkout. ``make GRADE=1250 <target>`` builds the
+1.25 GHz grade, and the default, ``GRADE=1100``, builds release 1.2 exactly as
+before. The grade reads its own files and builds in its own folder, so both
+grades can stand side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz grade
+     - 1.25 GHz grade
+   * - design description (RTL files, clocks)
+     - ``design.json``
+     - ``design_1250.json``
+   * - constraints by mode
+     - ``constraints/``
+     - ``constraints/grade_1250/``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``flow/grade_1250/pdn.tcl``
+   * - sign-off configuration
+     - ``signoff/gyulor_pdm.toml``
+     - ``signoff/gyulor_pdm_1250.toml``
+   * - locked limits
+     - ``signoff/gyulor_pdm.limits.toml``
+     - ``signoff/gyulor_pdm_1250.limits.toml``
+   * - threshold voltages
+     - RVT, LVT
+     - RVT, LVT, SLVT
+   * - build folder
+     - ``build/``
+     - ``build/grade_1250/``
+
+The grade's design description lists the same RTL files as the 1.1 GHz
+grade's. A unit that the grade had to change would get its own file for the
+grade with the same module name, listed in place of the shared one. Of the
+grade's constraints, ``clocks.sdc``, ``ports.sdc`` and ``resets.sdc`` carry the
+periods, test pin delays and reset bounds given above, and the other files are
+those of the 1.1 GHz grade. The sign-off level of the grade is
+``gyulor_pdm_1250``, with the same modes, clocks and port names. The testbench
+is release 1.2's, unchanged, and both grades must pass it. CI carries each
+grade through global placement, and ``make signoff`` of the 1.1 GHz grade goes
+on to sign off the 1.25 GHz grade.
+
+Keeping release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's hand-off configuration holds absolute goals on the rebuilt
+1.1 GHz layout (functional setup slack at least +31.265 ps, hold at least
++9.905 ps), so any change in that rebuild could fail them even where the
+netlists are equal. ``make check-release-files``, in CI, holds the 1.1 GHz
+build to release 1.2 in three ways:
+
+* Every file that only the 1.1 GHz grade reads must equal release 1.2's byte
+  for byte.
+* The shared scripts that gained a grade variable (the floorplan script that
+  sources the grid named by the grade, the floorplan check with its slot width
+  and utilization bound, and the flow settings) must equal release 1.2's but
+  for that patch.
+* The commands that make runs for the 1.1 GHz build must equal those of
+  release 1.2, compared as a dry run.
+
+The check must reject a tree whose ``constraints/clocks.sdc`` has an 800 ps
+core clock (``make check-release-files-bad``). The routing, ECO and final
+scripts take their filler cells from the grade, and for the 1.1 GHz grade that
+is the same RVT and LVT list as before. ``make signoff`` of the 1.1 GHz grade
+then shows the same by repeating release 1.2's verdicts and figures.
 
 Power-virus workload
 --------------------
