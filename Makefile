@@ -153,7 +153,7 @@ endif
 BAD_FLOORPLAN := tests/cases/floorplan_bad
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def --reports $(BAD_FLOORPLAN)/reports \
-	  --chains $(BAD_FLOORPLAN)/scan_chains.tsv --flow $(BAD_FLOORPLAN) $(LEFS); then \
+	  --chains $(BAD_FLOORPLAN)/scan_chains.tsv --flow $(BAD_FLOORPLAN) $(FLOORPLAN_TARGETS) $(LEFS); then \
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	else echo "the floorplan check rejects the bad layout, as it must"; fi
 
@@ -629,20 +629,22 @@ check-mbist-netlist-bad: $(CELL_MODELS)
 	  > $(CHECKS)/mbist_netlist_bad/stuck.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/mbist_netlist_bad/stuck.txt,test_mbist_fail high at done,memory BIST with a stuck macro bit,$(CHECKS)/mbist_netlist_bad/stuck/simulation.log)
 
-# Utilization at the floorplan, from its database, and of the layout
+# Utilization at the floorplan, from its database, and of the layout. The 1.25 GHz grade's outline
+# is fixed, so its utilization at the floorplan is held to the bound of the floorplan check.
+UTILIZATION_TARGETS := $(subst --die-width 149.58,,$(FLOORPLAN_TARGETS))
 check-utilization:
 	@mkdir -p $(CHECKS)/utilization
 	@test -f $(RESULTS)/floorplan.odb || { echo "utilization: CANNOT RUN: no $(RESULTS)/floorplan.odb"; exit 2; }
 	@CHECK_DB=$(RESULTS)/floorplan.odb CHECK_DEF=$(CHECKS)/utilization/floorplan.def $(LAYOUT) scripts/export_def.tcl \
 	  > $(CHECKS)/utilization/export.log 2>&1 || { cat $(CHECKS)/utilization/export.log; exit 2; }
 	@python3 scripts/utilization.py --stage floorplan --def $(CHECKS)/utilization/floorplan.def \
-	  --netlist $(RESULTS)/synth.v $(CHECK_LEFS)
+	  --netlist $(RESULTS)/synth.v $(UTILIZATION_TARGETS) $(CHECK_LEFS)
 	@python3 scripts/utilization.py --stage layout --def $(CHECK_DEF) $(CHECK_LEFS)
 
 check-utilization-bad:
 	@mkdir -p $(CHECKS)/utilization_bad
 	@python3 scripts/utilization.py --stage floorplan --def tests/cases/utilization_bad/layout.def \
-	  --netlist tests/cases/utilization_bad/netlist.v $(CHECK_LEFS) > $(CHECKS)/utilization_bad/floorplan.txt 2>&1; \
+	  --netlist tests/cases/utilization_bad/netlist.v $(UTILIZATION_TARGETS) $(CHECK_LEFS) > $(CHECKS)/utilization_bad/floorplan.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/utilization_bad/floorplan.txt,utilization: FAIL,utilization of an overfull floorplan)
 	@python3 scripts/utilization.py --stage layout --def tests/cases/utilization_bad/layout.def $(CHECK_LEFS) \
 	  > $(CHECKS)/utilization_bad/layout.txt 2>&1; \

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--stage", choices=["floorplan", "layout"], required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the floorplan stage")
+    parser.add_argument("--max-utilization", type=float,
+                        help="bound at the floorplan in place of the starting target, for a fixed outline")
     parser.add_argument("lef", nargs="+")
     args = parser.parse_args()
 
@@ -99,6 +101,11 @@ def main():
     starting = (start["cells"] + start["macros"]) / core
     print(f"synthesized cells {start['cells']:.1f} um2 and macros {start['macros']:.1f} um2 over the floorplan's "
           f"core: {100 * starting:.2f}%")
+    if args.max_utilization is not None:
+        verdict = starting <= args.max_utilization
+        print(f"utilization: {'PASS' if verdict else 'FAIL'}, starting {100 * starting:.2f}% against "
+              f"at most {100 * args.max_utilization:.0f}% in the fixed outline")
+        return 0 if verdict else 1
     verdict = abs(starting - START_TARGET) <= START_TOLERANCE
     print(f"utilization: {'PASS' if verdict else 'FAIL'}, starting {100 * starting:.2f}% against "
           f"{100 * START_TARGET:.0f} +/- {100 * START_TOLERANCE:.0f}%")
