@@ -14,6 +14,10 @@ SYNTHESIZE = SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_O
 # take the router's own commands from the procedures of LAYOUT_PROCS
 LAYOUT = laypnr -exit
 LAYOUT_PROCS = tools/layout.tcl
+# The 1.25 GHz grade's procedures name extraction rules fitted to the sign-off's extraction
+ifeq ($(GRADE),1250)
+LAYOUT_PROCS = tools/layout_1250.tcl
+endif
 
 # Equivalence of the last netlist with the RTL, scan outputs off and scan enable held at 0
 EQUIVALENCE_INPUTS = tools/eqcheck_run.py tools/eqcheck_job.yaml.in
