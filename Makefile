@@ -65,6 +65,9 @@ export FLOW_PDN := flow/pdn.tcl
 else
 export FLOW_PDN := flow/grade_$(GRADE)/pdn.tcl
 endif
+ifeq ($(GRADE),1250)
+export FLOW_PARASITICS := flow/grade_1250/parasitics.tcl
+endif
 # Fillers of every threshold voltage in use, since a filler must match the implant of its neighbours
 export FLOW_FILLERS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(subst VT,,$(vt)) FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)))
 
@@ -204,7 +207,10 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 	@cat $(RESULTS)/synth_counts.txt
 
 # Floorplan, power grid and scan flops
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl $(FLOW_PDN) flow/scan_swap.tcl
+# The common setup, with a grade's fitted parasitics and the procedures that they call
+SETUP_SCRIPTS := flow/setup.tcl $(if $(FLOW_PARASITICS),$(FLOW_PARASITICS) tools/layout.tcl $(LAYOUT_PROCS))
+
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl $(FLOW_PDN) flow/scan_swap.tcl
 $(STAMPS)/floorplan.hash: $(RESULTS)/synth.v FORCE
 	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS))
 
@@ -212,7 +218,7 @@ $(RESULTS)/floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run,floorplan,FLOW_NETLIST=$(RESULTS)/synth.v FLOW_REPORTS=$(REPORTS)/floorplan $(LAYOUT) flow/floorplan.tcl)
 
 # Global placement, scan stitching and the checks
-GLOBAL_SCRIPTS := flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+GLOBAL_SCRIPTS := $(SETUP_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 $(STAMPS)/global_place.hash: $(RESULTS)/floorplan.odb FORCE
 	$(call stamp,$< $(GLOBAL_SCRIPTS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS))
 
@@ -229,7 +235,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.hash
 	@touch $@
 
 # Repair, timing repair and detailed placement
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl
 $(STAMPS)/place.hash: $(RESULTS)/global_place.odb FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS) $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(LEFS))
 
@@ -242,7 +248,7 @@ $(RESULTS)/place.png: $(RESULTS)/place.def flow/image.tcl
 # Layout from the clock tree on: both corners' views, slow and fast, with the macro's view in each
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-LATE_SCRIPTS := flow/setup.tcl flow/corners.tcl $(LAYOUT_PROCS)
+LATE_SCRIPTS := $(SETUP_SCRIPTS) flow/corners.tcl $(LAYOUT_PROCS)
 
 .PHONY: cts route eco final gds final-image views signoff-layout power-sources ir-map
 
@@ -560,6 +566,9 @@ expect_rejection = status=$$?; cat $(1); \
 
 OWN_CHECKS := check-scan-shift check-reset-outputs check-mbist-netlist check-utilization check-slvt-share \
   check-clock-tree check-sdc-readback check-latency check-flat-timing check-equivalence
+ifeq ($(GRADE),1250)
+OWN_CHECKS += check-parasitics
+endif
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
@@ -764,6 +773,25 @@ hold-rc-spread: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,FF))
 	    > $(RC_SPREAD)/rc_$$scale.log 2>&1 & } ; done; wait
 	@for scale in $(RC_SCALES); do \
 	  echo "FF func, R and C at $$scale of the extraction: $$(grep '^worst slack min' $(RC_SPREAD)/rc_$$scale.log || echo 'no hold slack, see the log')"; done
+
+# The 1.25 GHz grade's flow parasitics against the sign-off's extraction, net by net on its final
+# DEF: the extraction and the global-route estimates with the grade's settings must hold their
+# medians within 3%. The bad case is the flow's own extraction with the kit's rules, which reads
+# about 15% more capacitance.
+PARASITICS := $(CHECKS)/parasitics
+check-parasitics:
+	@test -f $(CHECK_DEF) || { echo "parasitics: CANNOT RUN: no $(CHECK_DEF)"; exit 2; }
+	@GRADE=$(GRADE) THREADS=$(CHECK_THREADS) scripts/measure_parasitics.sh $(CHECK_DEF) $(PARASITICS) \
+	  > $(CHECKS)/parasitics.txt 2>&1; status=$$?; grep -E '^(PASS|FAIL|MISS)|median' $(CHECKS)/parasitics.txt; \
+	  if [ $$status -ne 0 ]; then echo "parasitics: FAIL or not run, see $(CHECKS)/parasitics.txt"; exit 1; fi; \
+	  echo "parasitics: PASS, the grade's extraction and global-route estimates within 3% of the sign-off's"
+
+check-parasitics-bad:
+	@test -s $(PARASITICS)/reference.spef -a -s $(PARASITICS)/flow/extracted.spef || \
+	  { echo "parasitics: CANNOT RUN: no measurement in $(PARASITICS), see make check-parasitics"; exit 2; }
+	@python3 scripts/compare_parasitics.py $(PARASITICS)/reference.spef $(PARASITICS)/flow/extracted.spef \
+	  --label "flow extraction with the kit's rules" > $(CHECKS)/parasitics_bad.txt 2>&1; \
+	  $(call expect_rejection,$(CHECKS)/parasitics_bad.txt,median,the flow's own extraction against the sign-off's)
 
 # Latency of the workload run. LATENCY_LOG may name the workload log of a sign-off bench run instead.
 LATENCY_LOG ?=

@@ -31,6 +31,11 @@ detailed_placement
 
 # Clock wires are estimated on M5, where the trunks run, rather than at the platform's average
 set_wire_rc -clock -layer M5
+# A wire value ends the estimates that come from extraction rules, so a grade with fitted rules
+# names them again
+if {[info exists ::env(FLOW_PARASITICS)]} {
+  use_extraction_rules $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+}
 
 # Trees
 # Leaves aim at 50 ps at the slow corner, so that the clock pins stay under 60 ps at the typical

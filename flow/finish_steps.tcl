@@ -41,7 +41,12 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::env(FLOW_FILLERS)] \
 write_verilog -include_pwr_gnd $results/${stem}_physical.v
 
 # Parasitics. The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+# A grade with fitted extraction rules extracts with the rules that its stages named.
+if {[info exists ::env(FLOW_PARASITICS)]} {
+  extract_parasitics
+} else {
+  extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+}
 write_spef $results/$stem.spef
 read_spef $results/$stem.spef
 

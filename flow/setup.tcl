@@ -24,6 +24,11 @@ source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# A grade may fit the wire values and extraction rules to the sign-off's extraction
+if {[info exists ::env(FLOW_PARASITICS)]} {
+  source $::env(FLOW_PARASITICS)
+}
+
 # Cells that the layout must not add. DFFHQx4 has no scan twin, and the x1p and xp cells crowd
 # the lower layers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL*}

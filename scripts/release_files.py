@@ -21,8 +21,8 @@ OWN_FILES = [
     r"tools/(synth|layout)\.tcl",
     r"tools/eqcheck_[^/]+",
 ]
-SHARED_FILES = ["flow/floorplan.tcl", "flow/setup.tcl", "flow/route.tcl", "flow/eco.tcl", "flow/finish_steps.tcl",
-                "scripts/check_floorplan.py"]
+SHARED_FILES = ["flow/floorplan.tcl", "flow/setup.tcl", "flow/cts.tcl", "flow/route.tcl", "flow/eco.tcl",
+                "flow/finish_steps.tcl", "scripts/check_floorplan.py"]
 COMMAND_TARGETS = ["ci-flow", "early-check", "function-checks", "check-floorplan-bad", "views", "signoff-layout",
                    "check-floorplan"]
 
