@@ -65,6 +65,20 @@ about 7 s together in Verilator (7.2 s in the sign-off bench check, of which
 The design's own assertions (at most one macro access a cycle, a beat only
 with ``advance``) run in every simulation.
 
+The 1.25 GHz grade runs the same testbench, unchanged, at 800 ps, except that
+``test=resets`` runs at 801 ps (``+period_ns=0.801`` in ``design_1250.json``,
+which comes ahead of the period that the sign-off appends). The stream driver
+waits a quarter period after a rising edge and another quarter at the top of
+its loop, and then waits for the falling edge. When the period is an exact
+multiple of 4 ps, as 800 ps is, those two waits end on the falling edge
+itself, and whether the driver still sees that edge depends on the order in
+which the simulator runs the two processes. In ``test=resets`` the first beat
+after a core reset then goes out one cycle late, and the run reports nine
+errors on release 1.2's RTL as well. At 801 ps the waits end a picosecond
+before the edge, as they do at 909 ps, and every run passes. The RTL
+simulation has no delays, so the period changes nothing in the design's
+behaviour. The bench itself is left as it is.
+
 Macro faults
 ------------
 
@@ -159,6 +173,10 @@ Known weaknesses
 ----------------
 
 These were found by the mutation check or by reading, and are not covered.
+
+* The testbench races its own falling edge at periods that are a multiple of
+  4 ps (800 ps among them), so the 1.25 GHz grade runs ``test=resets`` at
+  801 ps, as described under "Testbench runs".
 
 * BIST sees only single faults of the macro model, one stuck or inverted bit
   at a time. Coupling and address faults are never injected, and no run puts

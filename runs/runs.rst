@@ -239,3 +239,47 @@ Table of runs
      - 0
      - 0
      - r17_release.rst
+   * - r18
+     - 5619d08 (r17 layout, then the r20 layout)
+     - flow parasitics against the sign-off's extraction
+     - 49,732
+     - 9,571 (placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r18_flow_parasitics.rst
+   * - r19
+     - b0044a2, grade 1.25 GHz (release 1.2's RTL)
+     - placement, RVT and LVT, then with SLVT
+     - 50,453; 49,732
+     - 9,652; 9,641 (placed)
+     - +12.7; +30.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - r19_grade_trial.rst
+   * - r20
+     - 5619d08, grade 1.25 GHz
+     - routed, GDS; sign-off slack, clocks, power and drop
+     - 49,732
+     - 9,641 (placed)
+     - +27.2
+     - 0
+     - +9.0 ps
+     - 0
+     - 0 (router)
+     - r20_grade_first_layout.rst
+   * - r21
+     - ef91424, grade 1.25 GHz
+     - whole sign-off of the grade
+     - 49,732
+     - 9,630 (placed)
+     - +16.2
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - r21_grade_whole_signoff.rst
