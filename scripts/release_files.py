@@ -23,6 +23,8 @@ OWN_FILES = [
 ]
 SHARED_FILES = ["flow/floorplan.tcl", "flow/setup.tcl", "flow/cts.tcl", "flow/route.tcl", "flow/eco.tcl",
                 "flow/finish_steps.tcl", "scripts/check_floorplan.py"]
+# Settings that the environment may give, held here so that the commands compare alike anywhere
+SETTINGS = ["FLOW_HOME=/opt/orfs/flow", "PYTHON_EXE=python3", "THREADS=8"]
 COMMAND_TARGETS = ["ci-flow", "early-check", "function-checks", "check-floorplan-bad", "views", "signoff-layout",
                    "check-floorplan"]
 
@@ -39,7 +41,7 @@ def dry_run(folder):
     """The commands that make runs for the 1.1 GHz grade's stages from nothing, one line each."""
     commands = []
     for target in COMMAND_TARGETS:
-        result = subprocess.run(["make", "-n", "-B", "--no-print-directory", "GRADE=1100", target],
+        result = subprocess.run(["make", "-n", "-B", "--no-print-directory", "GRADE=1100", *SETTINGS, target],
                                 cwd=folder, capture_output=True, text=True)
         if result.returncode != 0:
             raise RuntimeError(f"make -n {target} failed in {folder}: {result.stderr.strip()[-300:]}")
