@@ -298,7 +298,8 @@ way, and rows S1 to L2 hold what that reading found.
        grade variable only where the 1.1 GHz build runs the same commands.
      - ``make check-release-files`` in CI, with its bad case (an 800 ps core
        clock in ``constraints/clocks.sdc``), and ``make signoff`` of the
-       1.1 GHz grade repeating release 1.2's verdicts and figures
+       1.1 GHz grade repeating release 1.2's verdicts and figures (r22, with
+       the synthesized netlist and final DEF of r17 byte for byte)
    * - M1
      - The first timing measure was partly spent. Synthesis already maps to
        RVT and LVT, and the worst gradient paths are LVT, so only SLVT is

@@ -457,6 +457,13 @@ flat timing with the grade's netlist needs the kit's SLVT libraries as well.
 
 Views. ``make GRADE=1250 views`` writes the grade's views to
 ``build/grade_1250/views``, with the same file names as in "Views", so only
-the folder tells the grades apart. None of the grade's views has been written
-or read back yet, and its figures of the hand-off database (insertion, mean
-clock arrival, read-back slack) are not measured yet.
+the folder tells the grades apart. In the release run r22 the grade's view
+SDC, read back on its view netlist and SPEF, agreed with the sign-off within
+1 ps in every corner and mode but func and mbist at SS and TT, where it read
+1.7 ps and 1.1 ps more setup slack. The worst path there starts at the
+``m_axis_tready`` input, and its budget counts in the view from one reference
+register chosen for every corner, where the sign-off takes each corner's own
+mean clock arrival. A chip that times the grade with the view SDC should take
+those 1.7 ps off the ``m_axis_tready`` paths at SS. The grade's ``core_clk``
+reaches its registers in 246.3 to 270.5 ps at SS and ``lite_clk`` in 256.4 to
+259.7 ps (r22, own clock check).

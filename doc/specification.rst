@@ -921,6 +921,19 @@ is release 1.2's, unchanged, and both grades must pass it. CI carries each
 grade through global placement, and ``make signoff`` of the 1.1 GHz grade goes
 on to sign off the 1.25 GHz grade.
 
+The grade's layout times on parasitics that agree with the sign-off's
+extraction. The router's own extraction with the kit's rules reads about 15%
+more capacitance a net than the sign-off's, and its estimates before routing
+about 31% more, so release 1.2's flow repairs paths that are not short. The
+grade names a copy of the rules whose capacitance is scaled layer by layer,
+sets the via resistances that the sign-off counts, and fits the per-layer
+values of its global-route estimates, from the first stage on (run r18).
+``make GRADE=1250 check-parasitics`` compares the final DEF's extraction and
+global-route estimates with the sign-off's net by net, and fails above 3% at
+the median. On the release layout both read within 0.4% for capacitance and
+2% for resistance (run r22), and the router's final slack came within 2.6 ps
+of the sign-off's (run r21).
+
 Keeping release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
