@@ -12,7 +12,8 @@ Releases
 --------
 
 Each release is the hand-off configuration run with ``--release`` from a
-clean checkout, after ``make signoff`` on the same checkout.
+clean checkout, after ``make signoff`` on the same checkout. From release 2.0
+the 1.25 GHz grade's configuration is run with ``--release`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,10 @@ clean checkout, after ``make signoff`` on the same checkout.
      - d814d19
      - r17
      - SIGNOFF PASS, 30 checks
+   * - 2.0
+     - 8a7c685
+     - r22
+     - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks
 
 Table of runs
 -------------
@@ -283,3 +288,14 @@ Table of runs
      - 0
      - 0
      - r21_grade_whole_signoff.rst
+   * - r22
+     - 8a7c685 (clean checkout)
+     - make signoff of both grades, release runs
+     - 49,732; 49,732
+     - 9,571; 9,630 (placed)
+     - +31.3; +16.2
+     - 0
+     - +9.9 ps; +9.7 ps
+     - 0
+     - 0
+     - r22_release.rst

@@ -37,3 +37,22 @@ gyulor_pdm-eco,setup_slack_ns,0.031265
 gyulor_pdm-eco,synth_cells,49732
 gyulor_pdm-eco,timed_endpoints,84594
 gyulor_pdm-eco,wire_length_um,564800
+gyulor_pdm_1250,bench_cycles,39117
+gyulor_pdm_1250,bench_latency_cycles,6184
+gyulor_pdm_1250,bench_pixels_per_kcycle,2000
+gyulor_pdm_1250,bench_workload_end_ns,31187
+gyulor_pdm_1250,bench_workload_first_output_ns,4973
+gyulor_pdm_1250,bench_workload_start_ns,26
+gyulor_pdm_1250,cell_area_um2,9621.27
+gyulor_pdm_1250,core_area_um2,64556.4
+gyulor_pdm_1250,die_area_um2,67122.5
+gyulor_pdm_1250,excepted_endpoints,16
+gyulor_pdm_1250,exceptions,12
+gyulor_pdm_1250,hold_slack_ns,0.009659
+gyulor_pdm_1250,max_delays_ns,2.4
+gyulor_pdm_1250,period_ns,0.8
+gyulor_pdm_1250,power_mw,80.7334
+gyulor_pdm_1250,setup_slack_ns,0.016231
+gyulor_pdm_1250,synth_cells,49720
+gyulor_pdm_1250,timed_endpoints,84594
+gyulor_pdm_1250,wire_length_um,579789
