@@ -407,18 +407,32 @@ VIEWS := $(HANDOFF)/views
 VIEW_EXTRACTOR := openroad -no_init -exit
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift mbist
-VIEW_MODELS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+# The 1.25 GHz grade writes the SDC of each mode at each corner in a session of its own, since the
+# register that its port budgets count from, nearest the mean clock arrival, differs by corner.
+# With one register for every corner its 1 ps read-back missed by 0.7 ps (run r22).
+ifeq ($(GRADE),1100)
+view_sdc = $(VIEWS)/$(TOP)_$(1).sdc
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode)))
+VIEW_MODELS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
+else
+view_sdc = $(VIEWS)/$(TOP)_$(1)_$(2).sdc
+VIEW_SDC_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SDCS := $(foreach session,$(VIEW_SDC_SESSIONS),$(VIEWS)/$(TOP)_$(session).sdc)
+VIEW_MODELS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+endif
 VIEW_COPIES := $(addprefix $(VIEWS)/$(TOP).,v gds)
 VIEW_SPEF := $(VIEWS)/$(TOP).spef
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SPEF)
+ifeq ($(GRADE),1250)
+VIEW_FILES += $(VIEW_SDCS)
+endif
 VIEW_INPUTS = FLOW_VIEWS=$(VIEWS) FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SPEF=$(VIEW_SPEF)
 # Mode $(1)
 view_constraints = $(call run,views_$(1),FLOW_VIEW_STEP=constraints FLOW_SDC=$(MODE_SDC)/$(1).sdc \
   FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$(1).sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) $(LAYOUT) flow/views.tcl)
 # Corner $(1)
 view_model = $(call run,views_$(1),FLOW_LIBS="$(subst _SS_,_$(1)_,$(SLOW_LIBS))" FLOW_VIEW_STEP=model \
-  FLOW_VIEW_CORNER=$(1) FLOW_SDC=$(VIEWS)/$(TOP)_func.sdc $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) \
+  FLOW_VIEW_CORNER=$(1) FLOW_SDC=$(call view_sdc,func,$(1)) $(VIEW_INPUTS) FLOW_REPORTS=$(REPORTS)/views_$(1) \
   $(LAYOUT) flow/views.tcl)
 
 views: $(VIEW_FILES)
@@ -439,9 +453,11 @@ $(STAMPS)/views.hash: $(HANDOFF_RESULTS)/final.odb $(VIEW_SPEF) FORCE
 
 $(VIEW_MODELS) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEWS)
+ifeq ($(GRADE),1100)
 	$(call view_constraints,func)
 	$(call view_constraints,shift)
 	$(call view_constraints,mbist)
+endif
 	$(call view_model,SS)
 	$(call view_model,TT)
 	$(call view_model,FF)
@@ -539,6 +555,32 @@ $(TIMING_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 	  { previous = $$0; next } { print; previous = $$0 }' $< > $@
 	@test $$(grep -c 'clock_gating_integrated_cell' $@) -eq $$(( $$(wc -l < $<) - $$(wc -l < $@) )) || \
 	  { echo "clock check Liberty: $@ did not lose one condition for each clock gate"; rm -f $@; exit 2; }
+
+# The 1.25 GHz grade's view SDCs, in the open timer with the sign-off's reading of the clock gates.
+# The router's shell lacks the timer's inner commands, so the mean clock arrival that the port
+# delays count from is approximated there, and it chose another register than the sign-off's at
+# every corner (run r23). The nine sessions run side by side on one thread each.
+ifeq ($(GRADE),1250)
+$(STAMPS)/view_sdcs.hash: $(STAMPS)/views.hash FORCE
+	$(call stamp,$< flow/grade_1250/view_constraints.tcl,$(TIMER) $(VIEW_SDC_SESSIONS))
+
+$(VIEW_SDCS) &: $(STAMPS)/view_sdcs.hash $(VIEWS)/$(TOP).v $(VIEW_SPEF) \
+  $(foreach corner,$(VIEW_CORNERS),$(filter $(TIMING_LIBERTY)/%,$(call timing_libs,$(corner))))
+	@mkdir -p $(VIEWS) $(LOGS)
+	@start=$$(date +%s); pids=""; \
+	  for session in $(VIEW_SDC_SESSIONS); do \
+	    mode=$${session%_*}; corner=$${session#*_}; \
+	    FLOW_LIBS="$$(echo $(call timing_libs,SS) | sed "s/_SS_/_$${corner}_/g")" FLOW_NETLIST=$(VIEWS)/$(TOP).v \
+	      FLOW_SPEF=$(VIEW_SPEF) FLOW_SDC=$(MODE_SDC)/$$mode.sdc FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$$session.sdc \
+	      FLOW_REPORTS=$(REPORTS)/views_$$session $(TIMER) flow/grade_1250/view_constraints.tcl \
+	      > $(LOGS)/views_$$session.log 2>&1 & pids="$$pids $$!"; done; \
+	  failed=""; set -- $(VIEW_SDC_SESSIONS); \
+	  for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	  if [ -n "$$failed" ]; then echo "view SDCs failed:$$failed, see $(LOGS)/views_*.log"; exit 1; fi; \
+	  echo "view_sdcs: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+
+$(VIEW_MODELS): $(VIEW_SDCS)
+endif
 
 # Simulation models of the cells, from the typical Liberty. Liberty leaves the clock gates out, so
 # each of them takes the model in sim/, as the macro does.
@@ -727,7 +769,7 @@ sdc_readback = mkdir -p $(4) && \
 
 .PHONY: check-sdc-readback check-sdc-readback-bad $(SDC_READBACK_SESSIONS)
 $(SDC_READBACK_SESSIONS): sdc-readback-%: $(foreach corner,$(CHECK_CORNERS),$(filter $(TIMING_LIBERTY)/%,$(call timing_libs,$(corner))))
-	@$(call sdc_readback,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(VIEWS)/$(TOP)_$(word 2,$(subst -, ,$*)).sdc,$(CHECKS)/sdc_readback/$*)
+	@$(call sdc_readback,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(call view_sdc,$(word 2,$(subst -, ,$*)),$(word 1,$(subst -, ,$*))),$(CHECKS)/sdc_readback/$*)
 
 sdc_readback_report = test -f $(SDC_READBACK_REPORT) || \
   { echo "sdc readback: CANNOT RUN: no $(SDC_READBACK_REPORT), see make signoff-handoff"; exit 2; }
@@ -747,9 +789,9 @@ SDC_READBACK_BAD := $(CHECKS)/sdc_readback_bad
 check-sdc-readback-bad: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,SS))
 	@$(sdc_readback_report)
 	@rm -rf $(SDC_READBACK_BAD) && mkdir -p $(SDC_READBACK_BAD)
-	@test -s $(VIEWS)/$(TOP)_func.sdc || { echo "sdc readback: CANNOT RUN: no $(VIEWS)/$(TOP)_func.sdc, see make views"; exit 2; }
-	@sed '/^set_input_delay .*\[get_ports {s_axis_tvalid}\]$$/d' $(VIEWS)/$(TOP)_func.sdc > $(SDC_READBACK_BAD)/func.sdc
-	@grep -q '^set_input_delay .*{s_axis_tvalid}' $(VIEWS)/$(TOP)_func.sdc && \
+	@test -s $(call view_sdc,func,SS) || { echo "sdc readback: CANNOT RUN: no $(call view_sdc,func,SS), see make views"; exit 2; }
+	@sed '/^set_input_delay .*\[get_ports {s_axis_tvalid}\]$$/d' $(call view_sdc,func,SS) > $(SDC_READBACK_BAD)/func.sdc
+	@grep -q '^set_input_delay .*{s_axis_tvalid}' $(call view_sdc,func,SS) && \
 	  ! grep -q 'set_input_delay .*s_axis_tvalid' $(SDC_READBACK_BAD)/func.sdc || \
 	  { echo "sdc readback: the bad SDC still holds an input delay of s_axis_tvalid, or the view held none"; exit 2; }
 	@( $(call sdc_readback,SS,func,$(SDC_READBACK_BAD)/func.sdc,$(SDC_READBACK_BAD)/run) ) \
@@ -768,7 +810,7 @@ hold-rc-spread: $(filter $(TIMING_LIBERTY)/%,$(call timing_libs,FF))
 	  awk -v scale=$$scale -f scripts/scale_spef.awk $(VIEW_SPEF) > $(RC_SPREAD)/rc_$$scale.spef && \
 	  { READBACK_CORNER=FF READBACK_MODE=func READBACK_OUT=$(RC_SPREAD)/rc_$$scale READBACK_TOP=$(TOP) \
 	    READBACK_LEFS="$(CHECK_LEFS)" READBACK_LIBS="$(call timing_libs,FF)" READBACK_NETLIST=$(VIEWS)/$(TOP).v \
-	    READBACK_SPEF=$(RC_SPREAD)/rc_$$scale.spef READBACK_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	    READBACK_SPEF=$(RC_SPREAD)/rc_$$scale.spef READBACK_SDC=$(call view_sdc,func,FF) \
 	    READBACK_DRIVER="$(SDC_READBACK_DRIVER)" $(CHECK_TIMEOUT) $(TIMER) scripts/sdc_readback.tcl \
 	    > $(RC_SPREAD)/rc_$$scale.log 2>&1 & } ; done; wait
 	@for scale in $(RC_SCALES); do \

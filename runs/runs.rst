@@ -299,3 +299,14 @@ Table of runs
      - 0
      - 0
      - r22_release.rst
+   * - r23
+     - 511ce43 + view SDC change, grade 1.25 GHz
+     - view SDC of each mode and corner, read back
+     - 49,732
+     - 9,630 (placed)
+     - +16.2
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - r23_grade_view_sdcs.rst
