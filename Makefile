@@ -108,7 +108,8 @@ endif
 # The 1.25 GHz grade runs its own function checks, flow, equivalence and early sign-off, and the
 # files that the 1.1 GHz grade reads are held to release 1.2
 ifeq ($(GRADE),1100)
-ci: model-test sram-wrapper-test function-checks ci-flow early-check check-floorplan-bad check-release-files check-release-files-bad
+ci: model-test sram-wrapper-test function-checks check-reset-cycle check-reset-cycle-bad ci-flow early-check check-floorplan-bad \
+  check-release-files check-release-files-bad
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: all landing checks passed"
 else
@@ -116,7 +117,7 @@ ci: ci-grade
 endif
 
 .PHONY: ci-grade
-ci-grade: function-checks ci-flow early-check
+ci-grade: function-checks check-reset-cycle ci-flow early-check
 	@echo "ci: landing checks of the $(GRADE) MHz grade passed"
 
 model-test:
@@ -659,6 +660,26 @@ check-reset-outputs-bad: $(CELL_MODELS)
 	@( $(call reset_outputs,$(addprefix $(CHECKS)/reset_outputs_bad/,$(RTL)) $(MACRO_MODEL) $(CELL_MODELS),$(CHECKS)/reset_outputs_bad/run,reset outputs of the RTL without one reset) ) \
 	  > $(CHECKS)/reset_outputs_bad/result.txt 2>&1; \
 	  $(call expect_rejection,$(CHECKS)/reset_outputs_bad/result.txt,s_axil_(rvalid|arready) is unknown,reset outputs with rvalid left without reset)
+
+# Core reset of one cycle, on a stalled pipeline and at the window's start of frame: sources $(1), folder $(2)
+reset_cycle = mkdir -p $(2) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) reset_cycle_tb tests/reset_cycle_tb.sv \
+  $(1) +period_ns=$(CORE_PERIOD_NS) > $(2)/simulation.log 2>&1; status=$$?; \
+  $(call verdict,$(3),$(2)/simulation.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)); }
+
+check-reset-cycle: $(CELL_MODELS)
+	@$(call reset_cycle,$(RTL) $(MACRO_MODEL) $(CELL_MODELS),$(CHECKS)/reset_cycle,one-cycle core reset of the RTL)
+
+# A mutant of tests/cases/reset_cycle_bad ($(1)) on its own copy of the RTL, with the finding $(3)
+RESET_CYCLE_BAD := $(CHECKS)/reset_cycle_bad
+reset_cycle_mutant = mkdir -p $(RESET_CYCLE_BAD)/$(1) && cp -r rtl $(RESET_CYCLE_BAD)/$(1)/ && \
+  patch -s -p1 -d $(RESET_CYCLE_BAD)/$(1) < tests/cases/reset_cycle_bad/$(1).patch && \
+  { ( $(call reset_cycle,$(addprefix $(RESET_CYCLE_BAD)/$(1)/,$(RTL)) $(MACRO_MODEL) $(CELL_MODELS),$(RESET_CYCLE_BAD)/$(1)/run,one-cycle core reset $(2)) ) \
+  > $(RESET_CYCLE_BAD)/$(1)/result.txt 2>&1; \
+  $(call expect_rejection,$(RESET_CYCLE_BAD)/$(1)/result.txt,$(3),one-cycle core reset $(2)); }
+
+check-reset-cycle-bad: $(CELL_MODELS)
+	@rm -rf $(RESET_CYCLE_BAD) && mkdir -p $(RESET_CYCLE_BAD)
+	@$(call reset_cycle_mutant,mutant17_advance_without_reset,with the clock gates shut in a stalled reset,m_axis_tvalid is high after the one-cycle reset)
 
 # Memory BIST run of the testbench on a netlist ($(1)) with a macro model ($(2)), in folder $(3), with plusargs $(4)
 mbist_netlist = mkdir -p $(3) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) gyulor_pdm_tb $(SIM_INCLUDE) tb \

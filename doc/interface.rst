@@ -243,13 +243,14 @@ The four cycles are two for the synchronizer, one for the synchronous reset to
 act and one of margin. The line buffer macros are not cleared by any reset.
 
 The synchronous reset acts on the first edge of the synchronized core reset.
-While the core is in reset every clock gate of the pixel pipeline is open,
-even when back-pressure has stalled the pipeline, and every valid,
-start-of-frame and end-of-line flag of the pipeline clears on that edge. A
-``core_rst_n`` pulse of one ``core_clk`` cycle at the pin gives one cycle of
-synchronized reset. Such a pulse is shorter than the minimum, and a user must
-not rely on it, but the pipeline holds no beat after it. In particular no
-result is output after it until a new frame has been sent.
+While the core is in reset the pipeline's stage clock gates are open, even
+when back-pressure has stalled the pipeline, so every valid flag of the
+pipeline clears on that edge. The start-of-frame and end-of-line flags that
+travel beside the valid flags mean nothing without them, and some keep their
+values through a reset. A ``core_rst_n`` pulse of one ``core_clk`` cycle at
+the pin gives one cycle of synchronized reset. Such a pulse is shorter than
+the minimum, and a user must not rely on it, but the pipeline holds no beat
+after it, so no result is output until a new frame has been sent.
 
 A reset of one domain alone:
 

@@ -157,6 +157,18 @@ Other tests
   comparison leaves 8 of its 41,518 points to random simulation, and this
   proof covers them. Its bad case turns one OR gate of the Stokes adders into
   an AND gate, and the proof finds the difference (8 minutes).
+* ``make check-reset-cycle`` runs an extra bench, ``tests/reset_cycle_tb.sv``,
+  on the RTL. It pulses ``core_rst_n`` low for one cycle, once while
+  back-pressure stalls a full pipeline and once on the edge that would set the
+  window's start-of-frame flag. After each pulse every valid flag of the
+  pipeline must be clear, ``m_axis_tvalid`` must stay low for 400 cycles with
+  ``m_axis_tready`` high, and the next frame must match the model, as the
+  interface document states for such a pulse. Its bad case is mutant 17 of
+  the sign-off's mutation check (``advance`` without its reset term), which
+  the locked testbench cannot catch, and it is rejected at cycle 728 with
+  ``m_axis_tvalid`` high in 34 cycles. CI runs both in each grade (the RTL is
+  the same). The bench does not count at a release, since the sign-off's
+  mutation check runs the locked testbench alone.
 * ``make check-sdc-readback`` reads each mode's view SDC back with the view
   netlist and SPEF at SS, TT and FF, and fails on a warning while reading the
   views, on a port without a delay, or on a worst slack more than 1 ps from
@@ -181,11 +193,16 @@ These were found by the mutation check or by reading, and are not covered.
 * BIST sees only single faults of the macro model, one stuck or inverted bit
   at a time. Coupling and address faults are never injected, and no run puts
   faults in two macros at once.
-* The window's start-of-frame register without its reset (mutant 6) and
-  ``advance`` without the reset term (mutant 17) change nothing at the pins
-  under any reset that the interface allows: every reset lasts four cycles and
-  the pipeline advances during it. Mutant 17 changes ``m_axis_tdata`` only
-  while ``m_axis_tvalid`` is low, where the interface defines no value.
+* Mutant 6, the window's start-of-frame register without its reset, survives
+  and is equivalent at every port. The flag travels beside ``win_valid`` and
+  means nothing without it, and two edges of any reset clear it through
+  ``pending_q``. The interface document does not specify the sideband flags
+  after a reset, and the extra reset bench checks only the valid flags.
+* Mutant 17, ``advance`` without its reset term, survives the locked
+  testbench, since it changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is
+  low under every reset of the minimum length. The locked bench lacks a test
+  with a one-cycle core reset during a stall, which ``make check-reset-cycle``
+  adds (see above).
 * ``FLUSH_TIMEOUT`` counts cycles inside the engine, and a frame joining a
   flush may leave one beat in the input queue, so at the pins the abort edge is
   known to within one cycle; the bench tests a pause of exactly the timeout
