@@ -420,8 +420,9 @@ interface are as for the 1.1 GHz grade. What differs for the chip is below.
      - final layout with the hot-spot ECO (``make handoff``)
      - final layout (``make GRADE=1250 handoff``)
    * - views
-     - ``make views``, in ``build/eco/views``
-     - ``make GRADE=1250 views``, in ``build/grade_1250/views``
+     - ``make views``, in ``build/eco/views``, one SDC a mode
+     - ``make GRADE=1250 views``, in ``build/grade_1250/views``, one SDC a
+       mode and corner
    * - threshold voltages
      - RVT, LVT
      - RVT, LVT, SLVT
@@ -456,14 +457,17 @@ three threshold voltages. The Liberty models of the block cover them, but
 flat timing with the grade's netlist needs the kit's SLVT libraries as well.
 
 Views. ``make GRADE=1250 views`` writes the grade's views to
-``build/grade_1250/views``, with the same file names as in "Views", so only
-the folder tells the grades apart. In the release run r22 the grade's view
-SDC, read back on its view netlist and SPEF, agreed with the sign-off within
-1 ps in every corner and mode but func and mbist at SS and TT, where it read
-1.7 ps and 1.1 ps more setup slack. The worst path there starts at the
-``m_axis_tready`` input, and its budget counts in the view from one reference
-register chosen for every corner, where the sign-off takes each corner's own
-mean clock arrival. A chip that times the grade with the view SDC should take
-those 1.7 ps off the ``m_axis_tready`` paths at SS. The grade's ``core_clk``
+``build/grade_1250/views``. The netlist, SPEF, LEF and Liberty files have the
+same names as in "Views", so only the folder tells the grades apart. The SDC
+comes once for each mode and corner (``gyulor_pdm_func_SS.sdc`` to
+``gyulor_pdm_mbist_FF.sdc``), each written with that corner alone loaded, and
+its port delays count from the register nearest that corner's own mean clock
+arrival, as the sign-off's do. The chip takes the SDC of the corner that it
+times. With one SDC a mode for every corner, as in the 1.1 GHz grade, the
+``m_axis_tready`` paths read 1.7 ps more setup slack at SS than the sign-off
+(run r22). With the SDC of each corner, the read-back on the view netlist and
+SPEF gives the sign-off's worst setup and hold slack exactly in every corner
+and mode (run r23). Each Liberty model is written from its own corner's
+functional SDC. The grade's ``core_clk``
 reaches its registers in 246.3 to 270.5 ps at SS and ``lite_clk`` in 256.4 to
 259.7 ps (r22, own clock check).

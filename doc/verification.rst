@@ -174,7 +174,10 @@ Other tests
   views, on a port without a delay, or on a worst slack more than 1 ps from
   the sign-off's figure for that mode and corner. The view SPEF is OpenROAD's
   extraction, as the sign-off's is. Its bad case drops the input delays of
-  ``s_axis_tvalid`` from the functional view and must be rejected.
+  ``s_axis_tvalid`` from the functional view and must be rejected. The
+  1.25 GHz grade reads back the SDC of each mode and corner at its own corner.
+  Its single SDC a mode missed by 1.7 ps in r22, and the SDC of each corner
+  gave the sign-off's slack exactly in r23.
 * The sign-off command's coverage check needs 90% of lines and branches and
   passes. Its mutation check, run alone on the twelve runs above, catches 28
   of 30 mutants over all modules (one more proved equivalent) and 20 of 20 in
