@@ -963,6 +963,8 @@ $(POWER_VIRUS)/$(POWER_OTHER)/activity.saif: $(POWER_VIRUS)/$(POWER_OTHER)/rtl_t
 # The timer finds a SAIF instance only where dots and dollar signs in its name stand unescaped, so
 # its copy of the activity has those two escapes taken out.
 POWER_LIBS := $(call corner_libs,TT)
+# Estimated power of a macro at full access: 1.5 mW at 1.1 GHz, scaled with the access rate
+POWER_MACRO_MW := $(if $(filter 1100,$(GRADE)),1.5,1.71)
 power_check = { test -f $(POWER_VIRUS)/$(1)/activity.saif -a -f $(POWER_VIRUS)/$(1)/trace.txt || \
     { echo "power virus $(1): CANNOT RUN: no activity in $(POWER_VIRUS)/$(1), see make power-virus"; exit 2; }; } && \
   { test -f $(CHECK_SPEF) || { echo "power virus $(1): CANNOT RUN: no $(CHECK_SPEF)"; exit 2; }; } && \
@@ -978,7 +980,7 @@ power_check = { test -f $(POWER_VIRUS)/$(1)/activity.saif -a -f $(POWER_VIRUS)/$
     --log $(POWER_VIRUS)/$(1)/netlist.log --config $(POWER_VIRUS)/$(1)/tests/cases/workload/cfg.hex \
     --netlist $(CHECK_NETLIST) --power $(POWER_VIRUS)/$(1)/power/power_instances.txt \
     --annotation $(POWER_VIRUS)/$(1)/power/annotation.txt \
-    --figures $(POWER_VIRUS)/$(1)/figures.json
+    --figures $(POWER_VIRUS)/$(1)/figures.json --macro-mw $(POWER_MACRO_MW)
 
 check-power-virus:
 	@$(call power_check,$(POWER_CASE))

@@ -9,7 +9,6 @@ import sys
 # Specification, "Power-virus workload"
 MIN_TOGGLE_RATE = 0.25
 MIN_ACCESS_SHARE = 0.998
-MACRO_POWER_W = 1.5e-3
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|\w+_clk_balance)")
 UNIT = re.compile(r"^(u_[a-z_]+)\.")
@@ -347,7 +346,7 @@ def measure_power(args, report):
     if not macros or macros["instances"] != 12:
         raise CannotRun(f"{args.power}: {macros['instances'] if macros else 0} macros, not 12")
     macros["reported"] = macros["total"]
-    macros["total"] = macros["instances"] * MACRO_POWER_W
+    macros["total"] = macros["instances"] * args.macro_mw * 1e-3
 
     order = UNIT_ORDER + sorted(group for group in groups if group.startswith("u_") and group not in UNIT_ORDER)
     order += ["SRAM wrappers", "clock tree buffers", "top", "macros"]
@@ -362,7 +361,8 @@ def measure_power(args, report):
             continue
         entry = groups[group]
         if group == "macros":
-            print(f"  {'macros (1.5 mW each)':22s} {entry['instances']:9d} {'':9s} {'':9s} {'':9s} {entry['total'] * 1e3:9.3f}")
+            label = f"macros ({args.macro_mw:g} mW each)"
+            print(f"  {label:22s} {entry['instances']:9d} {'':9s} {'':9s} {'':9s} {entry['total'] * 1e3:9.3f}")
         else:
             print(f"  {group:22s} {entry['instances']:9d} {entry['internal'] * 1e3:9.3f} {entry['switching'] * 1e3:9.3f} "
                   f"{entry['leakage'] * 1e3:9.3f} {entry['total'] * 1e3:9.3f}")
@@ -450,6 +450,8 @@ def main():
     measure.add_argument("--power", required=True, help="report_power -instances table")
     measure.add_argument("--annotation", required=True, help="report_activity_annotation of the same session")
     measure.add_argument("--figures", required=True, help="JSON of the figures, written")
+    measure.add_argument("--macro-mw", type=float, default=1.5,
+                         help="estimated power of one macro at full access, in mW")
     measure.set_defaults(run=command_measure)
 
     compare = commands.add_parser("compare", help="the virus must draw more than another workload")
