@@ -106,7 +106,7 @@ another way to carry it. Neither was built.
      - 13.7 mV (1.95%), 12.4 mV (1.78%)
    * - synthesized cells, cell area
      - 49,732, 9,571 um2
-     - 49,732, 9,621 um2
+     - 49,720, 9,621 um2
    * - wire length
      - 564,800 um
      - 579,789 um

@@ -3,8 +3,11 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty; before the clock
-tree the clocks are ideal. Cell counts are those of the synthesized netlist
-(all cells, macros included), area is the standard-cell area without macros.
+tree the clocks are ideal. Cell counts are those of the synthesized netlist,
+from r05 on as the sign-off counts them, without the twelve macros. The
+1.25 GHz grade's rows were first written with synthesis' own count, which is
+12 higher, and now give the sign-off's count too. Area is the standard-cell
+area without macros.
 The fakeram Liberty view is typical only, so every figure that rests on the
 macros' timing is an estimate.
 
@@ -35,10 +38,16 @@ the 1.25 GHz grade's configuration is run with ``--release`` as well.
      - d814d19
      - r17
      - SIGNOFF PASS, 30 checks
-   * - 2.0
+   * - 2.0 (first run)
      - 8a7c685
      - r22
-     - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks
+     - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks;
+       the 1.25 GHz grade's own SDC read-back missed by 0.7 ps
+   * - 2.0
+     - af02818
+     - r24
+     - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks;
+       every own check of both grades passes
 
 Table of runs
 -------------
@@ -258,7 +267,7 @@ Table of runs
    * - r19
      - b0044a2, grade 1.25 GHz (release 1.2's RTL)
      - placement, RVT and LVT, then with SLVT
-     - 50,453; 49,732
+     - 50,441; 49,720
      - 9,652; 9,641 (placed)
      - +12.7; +30.8
      - 0
@@ -269,7 +278,7 @@ Table of runs
    * - r20
      - 5619d08, grade 1.25 GHz
      - routed, GDS; sign-off slack, clocks, power and drop
-     - 49,732
+     - 49,720
      - 9,641 (placed)
      - +27.2
      - 0
@@ -280,7 +289,7 @@ Table of runs
    * - r21
      - ef91424, grade 1.25 GHz
      - whole sign-off of the grade
-     - 49,732
+     - 49,720
      - 9,630 (placed)
      - +16.2
      - 0
@@ -291,7 +300,7 @@ Table of runs
    * - r22
      - 8a7c685 (clean checkout)
      - make signoff of both grades, release runs
-     - 49,732; 49,732
+     - 49,732; 49,720
      - 9,571; 9,630 (placed)
      - +31.3; +16.2
      - 0
@@ -302,7 +311,7 @@ Table of runs
    * - r23
      - 511ce43 + view SDC change, grade 1.25 GHz
      - view SDC of each mode and corner, read back
-     - 49,732
+     - 49,720
      - 9,630 (placed)
      - +16.2
      - 0
@@ -310,3 +319,14 @@ Table of runs
      - 0
      - 0
      - r23_grade_view_sdcs.rst
+   * - r24
+     - af02818 (clean checkout)
+     - make signoff of both grades, release runs
+     - 49,732; 49,720
+     - 9,571; 9,630 (placed)
+     - +31.3; +16.2
+     - 0
+     - +9.9 ps; +9.7 ps
+     - 0
+     - 0
+     - r24_release.rst

@@ -31,32 +31,38 @@ placement by unit, which keeps the same regions, macros and pins.
 | 1.0 | 08dcee7 | r13 | SIGNOFF FAIL on the ECO's no-slack-loss goals, by 0.08 ps of setup and 0.05 ps of hold | first hand-off database with the hot-spot straps |
 | 1.1 | ddfc230 | r15 | SIGNOFF PASS, 30 checks | straps that move no wire and keep off the critical nets |
 | 1.2 | d814d19 | r17 | SIGNOFF PASS, 30 checks | power and drop over the stream that the virus sustains, the view SPEF from the sign-off's extraction, the SDC read back and the hand-off netlist proven as own checks, pictures by unit |
-| 2.0 | 8a7c685 | r22 | 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks, one own check open | the 1.25 GHz grade beside the unchanged 1.1 GHz grade |
+| 2.0 | af02818 | r24 | 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks; every own check of both grades passes | the 1.25 GHz grade beside the unchanged 1.1 GHz grade |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
 checkout: on the hand-off configuration `signoff/gyulor_pdm_eco.toml` of the
 1.1 GHz grade, and from release 2.0 also on `signoff/gyulor_pdm_1250.toml`.
-Commits after 8a7c685 change documents, records and the landing check of the
-release files only.
+Release 2.0 was first run at 8a7c685 (r22), where the 1.25 GHz grade's own
+read-back of its view SDC missed by 0.7 ps. The grade's views now hold an SDC
+for each mode and corner (r23), and r24 repeated the release at af02818 with
+the same layouts and figures. Commits after af02818 change documents,
+records, the tests that CI adds (the one-cycle reset bench) and the macro
+figure of the grade's own power measurement, none of which changes a build
+or a sign-off input.
 
 ## Targets
 
 The 1.1 GHz grade's figures are release 1.2's (run r17, commit d814d19),
 which release 2.0 rebuilt from its own checkout with the same netlist, DEF
-and figures (run r22, commit 8a7c685). The 1.25 GHz grade's figures come from
-the release run r22 (commit 8a7c685) unless the row names another run. The
+and figures (runs r22 and r24, commits 8a7c685 and af02818). The 1.25 GHz
+grade's figures come from the release run r22 (commit 8a7c685), which r24
+(commit af02818) repeated byte for byte, unless the row names another run. The
 1.1 GHz grade's hand-off database is its final layout with the hot-spot
 straps of `eco/` (`signoff/gyulor_pdm_eco.toml`); the 1.25 GHz grade has no
 strap ECO, and its final layout is its hand-off database
 (`signoff/gyulor_pdm_1250.toml`).
 
-| target (statement of work) | limit | 1.1 GHz grade (r17, r22) | 1.25 GHz grade (r22) |
+| target (statement of work) | limit | 1.1 GHz grade (r17, r22, r24) | 1.25 GHz grade (r22, r24) |
 |---|---|---|---|
 | core clock | 909 ps, 800 ps | 909 ps | 800 ps |
 | throughput | 2 pixels a cycle (2,000 a kcycle) | 2,000 a kcycle | 2,000 a kcycle |
 | latency, first pixel to its result | 3 line times + 64 = 6,208 cycles at 4,096 | 6,184 cycles (5.62 us) | 6,184 cycles (4.95 us) |
-| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | 49,732 synthesized cells, the same RTL |
+| size | about 50,000 cells | 49,732 synthesized cells (EDGE_DIRECTIONS = 5) | 49,720 synthesized cells, the same RTL (synthesis with SLVT gives 12 fewer) |
 | setup, every mode, SS 0.63 V 100 C | 27 ps uncertainty, 5% OCV | +31.265 ps worst (func and mbist), +1,546.3 ps (shift) | +16.231 ps worst (func and mbist, SS), +1,535.2 ps (shift) |
 | hold, every mode, SS and FF | 8 ps uncertainty | +9.905 ps worst (every mode, FF); +30.2 ps at SS | +9.659 ps worst (every mode, FF); +22.9 ps at SS |
 | clock skew | 80 ps | 23.5 ps (sign-off); 24.1 ps core, 4.0 ps lite at SS (own check) | 27.5 ps (sign-off); 24.1 ps core, 3.2 ps lite, 11.8 ps between them at SS (own check) |
@@ -69,23 +75,23 @@ strap ECO, and its final layout is its hand-off database
 | power at the power virus | (for the drop) | 70.2 mW over the stream from its first output beat (r16) | 80.7 mW over the stream from its first output beat, of which 20.9 mW is counted in the 12 macros |
 | static IR drop | 3% at 1.25 times virus power, so 2.4% (16.8 mV) at its own power | 2.24% (15.7 mV) VDD, 2.28% (15.9 mV) VSS with the hot-spot straps (r16) | 1.95% (13.7 mV) VDD, 1.78% (12.4 mV) VSS, with no strap ECO |
 | memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains shifted 1,145 cycles | pass: BIST clean and with a fault in each of the 12 macros; 16 chains shifted 1,145 cycles |
-| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.49 toggles a cycle or more over the stream, 99.9% of cycles access a macro (r16) | the same stimulus and RTL |
+| power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.49 toggles a cycle or more over the stream, 99.9% of cycles access a macro (r16) | the same, on the grade's final netlist; own estimate 80.3 mW at TT against the sign-off's 80.7 mW (r24) |
 
 ## Status
 
-**Release 2.0 (run r22): both grades give SIGNOFF PASS with `--release`.
-The 1.25 GHz grade's own read-back of its view SDC misses by 0.7 ps, so that
-grade is not yet signed off in full; the 1.1 GHz grade is signed off as in
-release 1.2.** The release run (commit 8a7c685, from a clean checkout under
-the project's parent) ran `signoff run --release` on
+**Release 2.0 (run r24): both grades are signed off.** The release run
+(commit af02818, from a clean checkout under the project's parent) ran `make
+signoff`, which gave both hand-off configurations SIGNOFF PASS and passed
+every own check of both grades, and then `signoff run --release` on
 `signoff/gyulor_pdm_eco.toml` (30 checks passed) and on
 `signoff/gyulor_pdm_1250.toml` (29 checks passed), with nothing open in
 either: timing in every mode and corner, the static drop at the power that
 the virus sustains, DRC, LVS, equivalence, gate-level simulation, coverage
-and mutants, the locked limits and the recorded figures among them. `make
-signoff` on the same checkout gave both hand-off configurations SIGNOFF PASS.
-The project's own checks passed on the 1.1 GHz grade's hand-off database,
-and on the 1.25 GHz grade's all but the read-back of its view SDC (see Open).
+and mutants, the locked limits and the recorded figures among them. The
+first run of release 2.0 (r22, commit 8a7c685) had the same layouts and
+verdicts, but the 1.25 GHz grade's read-back of its view SDC missed its 1 ps
+bound by 0.7 ps. Its views now hold an SDC for each mode and corner, which
+reads back the sign-off's slack exactly (r23, r24).
 
 The 1.1 GHz grade was rebuilt from the release checkout with the same
 synthesized netlist, final DEF and netlist as release 1.2, byte for byte but
@@ -93,7 +99,7 @@ for the tool's header lines, and `make check-release-files`, in CI, holds
 every file that it reads to release 1.2. Its block configuration,
 `signoff/gyulor_pdm.toml`, checks the layout as the flow builds it, before
 the straps, and passes every check but the static drop (3.01% VDD, 2.65% VSS,
-runs r16, r17, r22), which stands in `signoff/pending` with the ECO that closes
+runs r16, r17, r22, r24), which stands in `signoff/pending` with the ECO that closes
 it. That is by design: the straps are a late ECO on the frozen layout.
 
 The 1.25 GHz grade keeps the RTL, the latency and the cell count of release
@@ -117,7 +123,9 @@ The sign-off's pass has limits that come from the kit:
   of the die's 675 windows of 10 um. The markers of rules that stock blocks
   of the kit break as well are counted and not judged: 13 rules in the 1.1 GHz
   grade (79,980 markers in r17), 14 in the 1.25 GHz grade (92,863 markers in r22).
-  The chip must run its own full DRC on the merged GDS.
+  The extra rule is GATE.S.1, 11 markers at the edge of one FAx1 cell of the
+  line buffer beside a filler (r24 record). The chip must run its own full DRC
+  on the merged GDS.
 * LVS holds each cell to its library layout and traces the GDS's metal and
   vias to every cell pin. The kit has no LVS deck, so no device is
   extracted, and device-level LVS is left to the chip.
@@ -133,18 +141,15 @@ The sign-off's pass has limits that come from the kit:
   multiple of 4 ps, so the 1.25 GHz grade runs its `test=resets` at 801 ps
   (see the verification notes). The bench itself is unchanged.
 
-Open, none of them a target of the statement of work: the 1.25 GHz grade's
-view SDC, read back on its view netlist and SPEF, gives 1.7 ps (SS) and 1.1 ps
-(TT) more setup slack in func and mbist than the sign-off, against the own
-check's 1 ps (r22, in `signoff/pending`). The worst path there starts at the
-`m_axis_tready` input, whose budget counts in the view from one reference
-register chosen for every corner, where the sign-off takes each corner's own
-mean clock arrival. Mutants 6 and 17
-survive in both grades, since neither changes anything observable under the
-resets that the interface allows (the verification notes give the tests that
-would catch them, both outside the interface); the 1.1 GHz grade's drop keeps
-only 0.16% (VDD) and 0.12% (VSS) of the 2.4% in hand; and the 1.1 GHz flow's
-own stages time on the router's extraction, which release 1.2 holds.
+Open, none of them a target of the statement of work: mutants 6 and 17
+survive the locked testbench in both grades, since neither changes anything
+observable under the resets that the interface allows. Mutant 17 is caught by
+the extra one-cycle reset bench that CI runs (`make check-reset-cycle`),
+which does not count at a release; mutant 6 only leaves a start-of-frame flag
+set beside a clear valid flag, which nothing reads (the verification notes
+give both). The 1.1 GHz grade's drop keeps only 0.16% (VDD) and 0.12% (VSS) of
+the 2.4% in hand, and the 1.1 GHz flow's own stages time on the router's
+extraction, which release 1.2 holds.
 
 <img src="runs/r22_ir_VDD.png" alt="drop on VDD, 1.25 GHz grade" width="110"> <img src="runs/r22_ir_VSS.png" alt="drop on VSS, 1.25 GHz grade" width="110"> <img src="runs/r16_ir_after_VDD.png" alt="drop on VDD after the straps, 1.1 GHz grade" width="110"> <img src="runs/r16_ir_after_VSS.png" alt="drop on VSS after the straps, 1.1 GHz grade" width="110">
 
@@ -186,9 +191,9 @@ rebuilds from the committed files.
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
   every file the 1.1 GHz grade reads is release 1.2's (`check-release-files`,
-  with its bad case), and then the same function checks, flow, equivalence,
-  early sign-off and floorplan check for the 1.25 GHz grade (`make GRADE=1250
-  ci-grade`).
+  with its bad case), the one-cycle reset bench with its bad case, and then
+  the same function checks, reset bench, flow, equivalence, early sign-off
+  and floorplan check for the 1.25 GHz grade (`make GRADE=1250 ci-grade`).
 * `GRADE=1250` on any target below builds or checks the 1.25 GHz grade in
   `build/grade_1250/`; without it every target is that of release 1.2.
 * `make signoff` rebuilds every stage to the GDS, applies the hot-spot ECO to
@@ -203,8 +208,9 @@ rebuilds from the committed files.
   stimulus, run it on the final netlist with its activity file, and measure
   the toggles, accesses and power by unit (`POWER_FROM=first_output` for the
   sustained stream that the sign-off's power window takes).
-* `make check-sdc-readback` reads the handed-off SDC of each mode back with
-  the view netlist and SPEF at every corner against the sign-off's slack, and
+* `make check-sdc-readback` reads the handed-off SDC of each mode (in the
+  1.25 GHz grade, of each mode and corner) back with the view netlist and
+  SPEF at every corner against the sign-off's slack, and
   `make check-equivalence` proves the hand-off netlist equal to the RTL; both
   are among the own checks. `make hold-rc-spread` times hold at FF with the
   view SPEF scaled down.
