@@ -107,3 +107,7 @@ against the LVT filler beside it. It is a rule that stock blocks of the kit
 break as well, and the sign-off's DRC check counts it without judging it.
 Whether the same pair of cells breaks it elsewhere is not known, since the
 draw covers 135 of the die's 675 windows.
+
+``.ci/run`` passed on a clean clone of commit 2935444, which adds the
+one-cycle reset bench to CI and this record, with an empty HOME and a bare
+environment in 17 minutes (both grades, every bad case rejected).
