@@ -233,11 +233,12 @@ has an asynchronous reset.
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - input stream, line buffer sequencer, pixel pipeline, output FIFO,
-       frame configuration banks, error flags, parity counters, memory BIST
+       frame configuration banks, error flags, parity counters, memory BIST,
+       frame counter events (the counts themselves are kept)
    * - ``lite_rst_n``
      - 4 ``lite_clk`` cycles (8 ``core_clk`` cycles)
      - register file: configuration registers return to their reset values,
-       the AXI4-Lite channels return to idle
+       the AXI4-Lite channels return to idle, both frame counts return to 0
 
 The four cycles are two for the synchronizer, one for the synchronous reset to
 act and one of margin. The line buffer macros are not cleared by any reset.
@@ -259,9 +260,10 @@ A reset of one domain alone:
   output. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second
   ``core_clk`` edge after the pin falls until two edges after it rises. The
   configuration registers keep their values. The error flags and parity
-  counters read 0 after the reset. The first beat after the reset must carry
-  ``s_axis_tuser``, otherwise it is dropped as described under "Malformed
-  input".
+  counters read 0 after the reset. The frame counts keep their values, so a
+  frame abandoned by the reset stays counted on the input side only. The
+  first beat after the reset must carry ``s_axis_tuser``, otherwise it is
+  dropped as described under "Malformed input".
 * ``lite_rst_n`` alone. The configuration registers return to their reset
   values. The core keeps running. A frame in progress finishes with the
   configuration that it sampled at its start. The next frame samples the reset
@@ -270,7 +272,7 @@ A reset of one domain alone:
   discarded, no response is given for it, and ``s_axil_bvalid`` and
   ``s_axil_rvalid`` fall. The master is expected to be reset together with the
   register port. A write that has completed its response before the reset
-  asserts has taken effect.
+  asserts has taken effect. Both frame counts read 0 after the reset.
 
 With ``test_mode`` at 1 the synchronizer outputs follow the reset pins directly.
 
@@ -423,14 +425,16 @@ other access answers ``OKAY`` (0).
    * - 0x00
      - ``ID``
      - RO
-     - 0x47504401
-     - block identifier
+     - 0x47504402
+     - block identifier; ``[7:0]`` is the revision, 0x02 from release 2.1
+       (0x01 in releases 1.2 and 2.0)
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
-     - ``[0]`` clear parity counters (write 1, reads 0); ``[8]`` parity
-       injection armed (write 1 to arm, reads 1 until it has acted)
+     - ``[0]`` clear parity counters (write 1, reads 0); ``[1]`` clear the
+       frame counts (write 1, reads 0); ``[8]`` parity injection armed (write 1
+       to arm, reads 1 until it has acted)
    * - 0x08
      - ``WIDTH``
      - RW
@@ -476,6 +480,13 @@ other access answers ``OKAY`` (0).
      - 0
      - ``[0]`` ``NO_SOF``; ``[1]`` ``SOF_MID``; ``[2]`` ``TLAST_EARLY``;
        ``[3]`` ``TLAST_MISSING``; ``[4]`` ``ABORTED``; ``[5]`` ``CLAMPED``
+   * - 0x28
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` start-of-frame beats accepted on the input stream;
+       ``[31:16]`` start-of-frame beats delivered on the output stream; each
+       wraps at 65,536 (from release 2.1)
    * - 0x40 to 0x54
      - ``PARITY_COUNT0`` to ``PARITY_COUNT5``
      - RO
@@ -486,6 +497,74 @@ other access answers ``OKAY`` (0).
 Registers ``ERRORS``, ``STATUS`` and ``PARITY_COUNTn`` live in the core domain
 and read the value that they had one or two ``core_clk`` cycles before the read
 response.
+
+``FRAME_COUNT`` and ``CONTROL[1]`` are new in release 2.1. Release 2.0's RTL in
+``rtl/`` lacks them, and there address 0x28 answers ``SLVERR`` and ``ID`` reads
+0x47504401. The release 2.1 netlists of both grades, made by the functional
+ECO of ``eco/`` on the release 2.0 layouts, have them.
+
+Frame counters
+~~~~~~~~~~~~~~
+
+``FRAME_COUNT`` lets software tell a frame that the block took from one that
+it delivered. The input count (bits ``[15:0]``) rises by one for every beat
+with ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tuser`` all high on a
+``core_clk`` edge, whatever becomes of the frame later, so malformed and
+aborted frames count too. The output count (bits ``[31:16]``) rises by one for
+every beat with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tuser`` all
+high on an edge. Both wrap from 65,535 to 0.
+
+Input minus output, modulo 65,536, is the number of frames in flight or lost
+inside the block. A frame lost to a core reset stays counted on the input side
+only. A frame that the sensor receiver drops while ``s_axis_tready`` is low
+never reaches the block and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - a beat taken on ``core_clk`` edge n is in the count from edge
+     - a read accepted on ``lite_clk`` edge R includes beats taken up to edge
+   * - input
+     - n + 1
+     - R - 2 (``core_clk`` edges)
+   * - output
+     - n + 2
+     - R - 3 (``core_clk`` edges)
+
+The lags are the same in both grades. A read returns the counts as they stand
+just before the edge that accepts the read.
+
+Frames in flight. While frames stream, input minus output is 1 from the
+frame's input start beat until its output start beat has been counted. Without
+back-pressure the output start beat is taken at most ``3 * WIDTH / 2 + 64``
+cycles after the input start beat (the latency limit under "Output stream"), so
+a read accepted from 2 to ``3 * WIDTH / 2 + 66`` ``core_clk`` cycles after the
+input start beat may read 1 more than before the frame. A frame's input start
+beat comes at least four lines after the previous one, and the latency is
+under four lines, so without back-pressure the difference never reads more
+than 1. Back-pressure holds the output start beat and lengthens the window.
+
+Clear. A write of 1 to ``CONTROL[1]`` clears the counts while keeping the
+frames in flight: the input count becomes input minus output and the output
+count becomes 0. The clear acts on the two ``core_clk`` edges after the
+``lite_clk`` edge on which the write takes effect, which is the edge on which
+``s_axil_bvalid`` rises. A read accepted on that edge returns the counts before
+the clear, and a read accepted on any later edge returns them after it.
+
+Resets. A core reset alone keeps both counts, and no beat is counted while the
+core is in reset, because the ports are held. A start-of-frame beat held valid
+across the end of a core reset is counted once, on the edge that takes it. A
+start-of-frame output beat taken on the edge on which the synchronized core
+reset asserts has left the block and is counted. A beat that the reset drops
+from the output head is not counted. The register port's reset sets both counts
+to 0 on every ``core_clk`` edge while its synchronized reset is asserted, and on
+the one after, since the counters take that reset through a register of their
+own. Beats taken up to the edge on which the synchronized reset falls are not
+counted, and a frame in flight across the reset then makes the output count
+pass the input count by one. From power-up the
+counts are unknown until the register port has been reset with the core reset
+applied at least once before the register reset ends.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -504,6 +583,23 @@ Requests that meet
   5). Writing ``CONTROL[8]`` while armed keeps it armed once.
 * Register writes during a frame: the frame uses the values sampled at its
   start. Two frames in flight never share a sampled configuration.
+* A clear of the frame counts on the edge on which a beat is counted: an input
+  beat stays counted on the input side, and an output beat is taken off the
+  input count with the rest. Input minus output is the same after the clear as
+  it would have been without it.
+* A clear of the frame counts with a frame in flight: input minus output is
+  unchanged, so the frame's output start beat, taken after the clear, brings
+  both counts level again.
+* A read of ``FRAME_COUNT`` in the same ``lite_clk`` cycle as the write of
+  ``CONTROL[1]`` returns the counts before the clear.
+* A register port reset on the edge on which a beat is counted: the reset wins
+  and both counts read 0.
+* A core reset and a clear or register port reset together: the clear or reset
+  acts as it would alone, and the core reset counts no beat.
+* A read of ``FRAME_COUNT`` in the first ``lite_clk`` cycle after the register
+  port's reset ends returns 0 on both counts. A
+  read in the first cycle after a core reset ends returns the counts from
+  before the reset.
 
 Memory BIST
 -----------
