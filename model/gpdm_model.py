@@ -571,6 +571,61 @@ def process_stream(beats, registers, edge_directions=4):
     return outputs, errors
 
 
+# Frame counters
+
+COUNT_MASK = 0xFFFF
+
+
+class FrameCounter:
+    """FRAME_COUNT, one core_clk edge at a time.
+
+    An input start beat taken on edge n is in the count from edge n + 1, an output
+    start beat from edge n + 2. The register port's reset reaches the counts through a
+    register, so they are held at 0 on every edge that follows an edge on which that
+    reset is asserted. An input start beat taken up to the reset's last edge is
+    therefore dropped, and an output start beat taken before that edge. A core reset
+    only holds the ports, so it never reaches the counts and needs no input here.
+    """
+
+    INPUT_LAG = 1
+    OUTPUT_LAG = 2
+
+    def __init__(self):
+        self.frames_in = 0
+        self.frames_out = 0
+        self._input_taken = [False] * self.INPUT_LAG
+        self._output_taken = [False] * self.OUTPUT_LAG
+        self._reset_before = False
+        self._clear_edges = 0
+
+    def write_clear(self):
+        """CONTROL[1] written, on the edge on which the write response rises: the clear acts on the next two edges."""
+        self._clear_edges = 2
+
+    def read(self):
+        """FRAME_COUNT for a read accepted on the next edge."""
+        return self.frames_in | self.frames_out << 16
+
+    def edge(self, input_start=False, output_start=False, lite_reset=False):
+        """One edge: the start beats taken on it, and whether the register port's reset is asserted on it."""
+        input_step = int(self._input_taken.pop(0))
+        output_step = int(self._output_taken.pop(0))
+        self._input_taken.append(bool(input_start))
+        self._output_taken.append(bool(output_start))
+        if self._reset_before:
+            self.frames_in = 0
+            self.frames_out = 0
+        elif self._clear_edges:
+            self.frames_in = (self.frames_in - self.frames_out - output_step + input_step) & COUNT_MASK
+            self.frames_out = 0
+        else:
+            self.frames_in = (self.frames_in + input_step) & COUNT_MASK
+            self.frames_out = (self.frames_out + output_step) & COUNT_MASK
+        if self._clear_edges:
+            self._clear_edges -= 1
+        self._reset_before = bool(lite_reset)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Gyulor-PDM reference model")
     parser.add_argument("--pairs", action="store_true", help="print the gradient pair table")

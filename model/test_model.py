@@ -379,5 +379,120 @@ class StreamTest(unittest.TestCase):
             self.assertEqual(outputs, self.expected[:max(0, taken - 3 * 16 - 2)])
 
 
+class FrameCounterTest(unittest.TestCase):
+    def run_edges(self, counter, count, **beats):
+        for _ in range(count):
+            counter.edge(**beats)
+
+    def test_lags(self):
+        counter = model.FrameCounter()
+        counter.edge(input_start=True, output_start=True)
+        self.assertEqual(counter.read(), 0)
+        counter.edge()
+        self.assertEqual(counter.read(), 1)
+        counter.edge()
+        self.assertEqual(counter.read(), 1 | 1 << 16)
+
+    def test_clear_keeps_frames_in_flight(self):
+        counter = model.FrameCounter()
+        for _ in range(5):
+            counter.edge(input_start=True)
+        for _ in range(3):
+            counter.edge(output_start=True)
+        self.run_edges(counter, 4)
+        self.assertEqual((counter.frames_in, counter.frames_out), (5, 3))
+        counter.write_clear()
+        self.run_edges(counter, 2)
+        self.assertEqual((counter.frames_in, counter.frames_out), (2, 0))
+        counter.edge(output_start=True)
+        self.run_edges(counter, 4)
+        self.assertEqual((counter.frames_in, counter.frames_out), (2, 1))
+
+    def test_clear_meets_input_beat(self):
+        for offset in range(-3, 4):
+            counter = model.FrameCounter()
+            counter.edge(input_start=True)
+            counter.edge(output_start=True)
+            self.run_edges(counter, 4)
+            for step in range(8):
+                if step == 3 + offset:
+                    counter.write_clear()
+                counter.edge(input_start=step == 3)
+            self.run_edges(counter, 4)
+            self.assertEqual((counter.frames_in, counter.frames_out), (1, 0), offset)
+
+    def test_clear_meets_output_beat(self):
+        outcomes = []
+        for offset in range(-4, 5):
+            counter = model.FrameCounter()
+            counter.edge(input_start=True)
+            counter.edge(input_start=True)
+            self.run_edges(counter, 4)
+            for step in range(10):
+                if step == 4 + offset:
+                    counter.write_clear()
+                counter.edge(output_start=step == 4)
+            self.run_edges(counter, 4)
+            outcomes.append((counter.frames_in, counter.frames_out))
+            self.assertEqual(counter.frames_in - counter.frames_out, 1, offset)
+        # The beat is counted on edge 6, and a clear that acts on edge 6 or later takes it off the input count
+        self.assertEqual(outcomes, [(2, 1)] * 5 + [(1, 0)] * 4)
+
+    def test_register_reset_clears(self):
+        counter = model.FrameCounter()
+        for _ in range(3):
+            counter.edge(input_start=True, output_start=True)
+        self.run_edges(counter, 2)
+        self.assertEqual((counter.frames_in, counter.frames_out), (3, 3))
+        self.run_edges(counter, 2, lite_reset=True)
+        self.assertEqual(counter.read(), 0)
+
+    def test_register_reset_wins(self):
+        # The output beat of edge 0 is counted on edge 2, where the reset holds the counts at 0
+        counter = model.FrameCounter()
+        counter.edge(input_start=True, output_start=True)
+        counter.edge()
+        self.assertEqual(counter.read(), 1)
+        counter.edge(lite_reset=True)
+        counter.edge(lite_reset=True)
+        self.run_edges(counter, 4)
+        self.assertEqual(counter.read(), 0)
+
+    def test_beat_on_the_edge_on_which_the_reset_falls(self):
+        # The reset is asserted up to edge 0. Input beats count from edge 1 on, output beats from
+        # edge 0 on, since the output beat of edge 0 reaches its count two edges later.
+        for taken, expected in ((-2, (0, 0)), (-1, (0, 0)), (0, (0, 1)), (1, (1, 1))):
+            counter = model.FrameCounter()
+            for step in range(-8, 4):
+                counter.edge(input_start=step == taken, output_start=step == taken, lite_reset=step <= 0)
+            self.assertEqual((counter.frames_in, counter.frames_out), expected, taken)
+
+    def test_first_read_after_the_register_reset(self):
+        # The first read after the reset is accepted on edge 2, the first lite_clk edge after it
+        counter = model.FrameCounter()
+        for step in range(-8, 2):
+            counter.edge(input_start=step == 0, output_start=step == 0, lite_reset=step <= 0)
+        self.assertEqual(counter.read(), 0)
+
+    def test_wrap(self):
+        counter = model.FrameCounter()
+        for _ in range(65535):
+            counter.edge(input_start=True, output_start=True)
+        self.run_edges(counter, 2)
+        self.assertEqual(counter.read(), 0xFFFFFFFF)
+        counter.edge(input_start=True, output_start=True)
+        self.run_edges(counter, 2)
+        self.assertEqual(counter.read(), 0)
+
+    def test_clear_with_output_above_input(self):
+        counter = model.FrameCounter()
+        counter.edge(output_start=True)
+        self.run_edges(counter, 2)
+        self.assertEqual((counter.frames_in, counter.frames_out), (0, 1))
+        counter.write_clear()
+        self.run_edges(counter, 2)
+        self.assertEqual((counter.frames_in, counter.frames_out), (65535, 0))
+
+
 if __name__ == "__main__":
     unittest.main()
