@@ -14,6 +14,8 @@ SYNTHESIZE = SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_O
 # take the router's own commands from the procedures of LAYOUT_PROCS
 LAYOUT = laypnr -exit
 LAYOUT_PROCS = tools/layout.tcl
+# The functional ECO's repair of its new paths
+LAYOUT_ECO_PROCS = tools/layout_eco.tcl
 # The 1.25 GHz grade's procedures name extraction rules fitted to the sign-off's extraction
 ifeq ($(GRADE),1250)
 LAYOUT_PROCS = tools/layout_1250.tcl
