@@ -109,7 +109,8 @@ endif
 # files that the 1.1 GHz grade reads are held to release 1.2
 ifeq ($(GRADE),1100)
 ci: model-test sram-wrapper-test function-checks check-reset-cycle check-reset-cycle-bad ci-flow early-check check-floorplan-bad \
-  check-release-files check-release-files-bad
+  check-release-files check-release-files-bad check-release-files-1250 check-release-files-1250-bad frames-function-checks \
+  check-frame-count check-frame-count-bad
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: all landing checks passed"
 else
@@ -117,7 +118,7 @@ ci: ci-grade
 endif
 
 .PHONY: ci-grade
-ci-grade: function-checks check-reset-cycle ci-flow early-check
+ci-grade: function-checks check-reset-cycle ci-flow early-check frames-function-checks
 	@echo "ci: landing checks of the $(GRADE) MHz grade passed"
 
 model-test:
@@ -178,6 +179,21 @@ check-release-files-bad:
 	@python3 scripts/release_files.py check --reference $(RELEASE_FILES) --tree $(RELEASE_FILES_BAD)/tree \
 	  > $(RELEASE_FILES_BAD)/result.txt 2>&1; \
 	  $(call expect_rejection,$(RELEASE_FILES_BAD)/result.txt,MISS constraints/clocks.sdc differs from release 1.2,release files with the core clock changed)
+
+# The files that build release 2.0's 1.25 GHz grade are held to that release the same way, byte for
+# byte, with the commands of its build. The bad case makes the grade's core clock 760 ps.
+RELEASE_2_0_FILES := tests/cases/release_2_0
+.PHONY: check-release-files-1250 check-release-files-1250-bad
+check-release-files-1250:
+	python3 scripts/release_files.py check --grade 1250 --reference $(RELEASE_2_0_FILES)
+
+check-release-files-1250-bad:
+	@rm -rf $(RELEASE_FILES_BAD)_1250 && mkdir -p $(RELEASE_FILES_BAD)_1250/tree
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(RELEASE_FILES_BAD)_1250/tree
+	@sed -i 's/-period 800 /-period 760 /' $(RELEASE_FILES_BAD)_1250/tree/constraints/grade_1250/clocks.sdc
+	@python3 scripts/release_files.py check --grade 1250 --reference $(RELEASE_2_0_FILES) --tree $(RELEASE_FILES_BAD)_1250/tree \
+	  > $(RELEASE_FILES_BAD)_1250/result.txt 2>&1; \
+	  $(call expect_rejection,$(RELEASE_FILES_BAD)_1250/result.txt,MISS constraints/grade_1250/clocks.sdc differs from release 2.0,release 2.0 files with the grade's core clock changed)
 
 # Stamp of a stage: the hash of its input files and settings. It is rewritten only when that hash
 # changes, so a stage runs again only when the content of its inputs does, not their dates.
@@ -884,8 +900,9 @@ check-flat-timing-bad:
 	  $(call expect_rejection,$(CHECKS)/flat_timing_bad.txt,MISS 2 modules,flat timing of a two-level netlist)
 
 # Equivalence of the checked netlist with the RTL. Only a full proof passes.
+EQUIVALENCE_STAGES ?= $(RESULTS)/stages
 equivalence_proof = mkdir -p $(2) && { test -f $(1) || { echo "equivalence: CANNOT RUN: no $(1)"; exit 2; }; } && \
-  { $(EQUIVALENCE) --netlist $(1) --stages $(RESULTS)/stages --work $(2)/work $(RTL) > $(2)/proof.log 2>&1; \
+  { $(EQUIVALENCE) --netlist $(1) --stages $(EQUIVALENCE_STAGES) --work $(2)/work $(RTL) > $(2)/proof.log 2>&1; \
     status=$$?; tail -4 $(2)/proof.log; exit $$status; }
 
 check-equivalence:
@@ -997,20 +1014,28 @@ power-virus-compare:
 
 # Sign-off: every stage to GDS, the hot-spot ECO, the hand-off views, the sign-off command's whole
 # run on the block as the flow builds it and on the hand-off database, and the project's own checks
-# on the hand-off database. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff then
-# signs off the 1.25 GHz grade, whose final layout is its hand-off database.
+# on the hand-off database, then the frame-counter ECO of release 2.1 with its sign-off and its
+# own checks. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff runs the 1.25 GHz
+# grade's beside its own, each on the router's eight threads, so the release run ends within about
+# three hours.
 SIGNOFF_ECO_CONFIG := signoff/gyulor_pdm_eco.toml
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-block signoff-handoff
+.PHONY: signoff signoff-block signoff-handoff signoff-frames signoff-stream signoff-grade-stream
 ifeq ($(GRADE),1100)
-signoff: signoff-layout handoff views
+signoff:
+	@$(MAKE) --no-print-directory --output-sync=line -k -j 2 signoff-stream signoff-grade-stream
+
+signoff-stream: signoff-layout handoff views
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-block || status=1; \
 	  $(MAKE) --no-print-directory signoff-handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
+	  $(MAKE) --no-print-directory signoff-frames || status=1; \
 	  exit $$status
+
+signoff-grade-stream:
+	@$(MAKE) --no-print-directory GRADE=1250 signoff
 
 signoff-block: signoff-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)
@@ -1022,6 +1047,7 @@ signoff: signoff-layout views
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-block || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory signoff-frames || status=1; \
 	  exit $$status
 
 signoff-block: signoff-layout
@@ -1029,3 +1055,240 @@ signoff-block: signoff-layout
 
 signoff-handoff: signoff-block
 endif
+
+# The ECO of release 2.1 on the grade's hand-off database: its sign-off, then its own checks, whose
+# SDC read-back compares with that sign-off's report
+signoff-frames:
+	@status=0; \
+	  $(MAKE) --no-print-directory frames-signoff || status=1; \
+	  $(MAKE) --no-print-directory frames-checks || status=1; \
+	  exit $$status
+
+# Frame-counter ECO (release 2.1): a functional ECO on each grade's release 2.0 hand-off database.
+# The patches of eco/ make a patched copy of the RTL and the testbench, which serves both grades.
+# The patched RTL is synthesized as the block is, its new cells are found against the hand-off
+# netlist, and eco/frame_counters.tcl adds them to the hand-off database, places, routes and
+# repairs them with every start cell locked.
+FRAMES_SOURCE := build/frames/source
+FRAMES_PATCHES := eco/frame_counters_rtl.patch eco/frame_counters_tb.patch
+FRAMES_NEW_RTL := $(FRAMES_SOURCE)/rtl/gpdm_frame_count.sv $(FRAMES_SOURCE)/rtl/gpdm_frame_register.sv
+FRAMES_RTL := $(sort $(patsubst rtl/%,$(FRAMES_SOURCE)/rtl/%,$(RTL)) $(FRAMES_NEW_RTL))
+FRAMES_BENCH := $(FRAMES_SOURCE)/tb/gyulor_pdm_tb.sv
+FRAMES_STAMPS := build/frames/stamps
+
+.PHONY: frames-sources frames-synth frames frames-gds frames-views frames-signoff
+
+frames-sources: $(FRAMES_SOURCE)/patched
+
+$(FRAMES_STAMPS)/source.hash: FORCE
+	@mkdir -p $(FRAMES_STAMPS)
+	@{ sha256sum rtl/*.sv tb/* $(FRAMES_PATCHES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+
+$(FRAMES_SOURCE)/patched: $(FRAMES_STAMPS)/source.hash
+	@rm -rf $(FRAMES_SOURCE) && mkdir -p $(FRAMES_SOURCE)
+	@cp -r rtl tb $(FRAMES_SOURCE)/
+	@patch -s -p1 -d $(FRAMES_SOURCE) < eco/frame_counters_rtl.patch
+	@patch -s -p1 -d $(FRAMES_SOURCE) < eco/frame_counters_tb.patch
+	@for file in $(FRAMES_RTL) $(FRAMES_BENCH); do test -s $$file || { echo "frames: $$file is missing"; exit 1; }; done
+	@touch $@
+	@echo "frames: patched RTL and testbench in $(FRAMES_SOURCE)"
+
+$(FRAMES_RTL) $(FRAMES_BENCH): $(FRAMES_SOURCE)/patched
+
+# Each grade's ECO in a folder of its own
+FRAMES := $(GRADE_BUILD)/frames
+FRAMES_RESULTS := $(FRAMES)/results
+FRAMES_REPORTS := $(FRAMES)/reports
+FRAMES_SYNTH := $(FRAMES)/synth
+FRAMES_FILES := $(addprefix $(FRAMES_RESULTS)/,final.odb final.def final.v final_physical.v final.spef)
+FRAMES_CHANGES := $(addprefix $(FRAMES_RESULTS)/,changes.tcl changes.json scan_chains.tsv)
+
+frames-synth: $(FRAMES_SYNTH)/synth.v
+frames: $(FRAMES_FILES) $(FRAMES_RESULTS)/final.gds
+
+$(STAMPS)/frames_synth.hash: $(FRAMES_SOURCE)/patched FORCE
+	$(call stamp,$(FRAMES_RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTHESIZE))
+
+$(FRAMES_SYNTH)/synth.v: private RESULTS = $(FRAMES_SYNTH)
+$(FRAMES_SYNTH)/synth.v: private RTL = $(FRAMES_RTL)
+$(FRAMES_SYNTH)/synth.v: $(STAMPS)/frames_synth.hash
+	@mkdir -p $(FRAMES_SYNTH)
+	$(call run,frames_synth,$(SYNTHESIZE))
+	@cat $(FRAMES_SYNTH)/synth_counts.txt
+
+$(STAMPS)/frames_changes.hash: $(FRAMES_SYNTH)/synth.v $(HANDOFF_RESULTS)/final.v FORCE
+	$(call stamp,$(FRAMES_SYNTH)/synth.v $(HANDOFF_RESULTS)/final.v $(HANDOFF_RESULTS)/final.def $(RESULTS)/scan_chains.tsv eco/frame_changes.py scripts/design_views.py,$(SLOW_LIBS) $(LEFS))
+
+$(FRAMES_CHANGES) &: $(STAMPS)/frames_changes.hash
+	@mkdir -p $(FRAMES_RESULTS) $(LOGS)
+	python3 eco/frame_changes.py --frozen $(HANDOFF_RESULTS)/final.v --frozen-def $(HANDOFF_RESULTS)/final.def \
+	  --patched $(FRAMES_SYNTH)/synth.v --chains $(RESULTS)/scan_chains.tsv --liberty $(SLOW_LIBS) --lef $(LEFS) \
+	  --tcl $(FRAMES_RESULTS)/changes.tcl --chains-out $(FRAMES_RESULTS)/scan_chains.tsv \
+	  --summary $(FRAMES_RESULTS)/changes.json | tee $(LOGS)/frames_changes.log
+
+$(STAMPS)/frames_eco.hash: $(FRAMES_CHANGES) $(HANDOFF_RESULTS)/final.odb FORCE
+	$(call stamp,$(FRAMES_RESULTS)/changes.tcl $(HANDOFF_RESULTS)/final.odb $(LATE_SCRIPTS) $(LAYOUT_ECO_PROCS) eco/frame_counters.tcl flow/finish_steps.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(FRAMES_FILES) &: $(STAMPS)/frames_eco.hash
+	@mkdir -p $(FRAMES_REPORTS)
+	$(call run,frames_eco,FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_RESULTS=$(FRAMES_RESULTS) \
+	  FLOW_REPORTS=$(FRAMES_REPORTS)/eco FLOW_SCRIPTS=flow FLOW_ECO_PROCS=$(LAYOUT_ECO_PROCS) \
+	  ECO_CHANGES=$(FRAMES_RESULTS)/changes.tcl $(LAYOUT) eco/frame_counters.tcl)
+
+$(STAMPS)/frames_gds.hash: $(FRAMES_RESULTS)/final.def FORCE
+	$(call stamp,$< flow/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LEFS),$(KLAYOUT_PYTHON))
+
+$(FRAMES_RESULTS)/final.gds: $(STAMPS)/frames_gds.hash
+	$(call run,frames_gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FRAMES_RESULTS)/final.def --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty fakeram_256x128 --out $@)
+
+# Hand-off views of each ECO database, made as release 2.0's are, in the ECO's folder
+FRAMES_VIEWS := $(FRAMES)/views
+FRAMES_VIEW_STAMPS := $(FRAMES)/stamps
+frames_view = $(patsubst $(VIEWS)/%,$(FRAMES_VIEWS)/%,$(1))
+FRAMES_VIEW_MODELS := $(call frames_view,$(VIEW_MODELS))
+FRAMES_VIEW_SDCS := $(call frames_view,$(VIEW_SDCS))
+FRAMES_VIEW_SPEF := $(call frames_view,$(VIEW_SPEF))
+FRAMES_VIEW_COPIES := $(call frames_view,$(VIEW_COPIES))
+FRAMES_VIEW_FILES := $(call frames_view,$(VIEW_FILES))
+FRAMES_VIEW_TARGETS := $(FRAMES_VIEW_MODELS) $(FRAMES_VIEW_SDCS) $(FRAMES_VIEW_SPEF) $(FRAMES_VIEW_STAMPS)/views.hash \
+  $(FRAMES_VIEW_STAMPS)/views_spef.hash $(FRAMES_VIEW_STAMPS)/view_sdcs.hash
+$(FRAMES_VIEW_TARGETS): private VIEWS = $(FRAMES_VIEWS)
+$(FRAMES_VIEW_TARGETS): private VIEW_SPEF = $(FRAMES_VIEW_SPEF)
+$(FRAMES_VIEW_TARGETS): private HANDOFF_RESULTS = $(FRAMES_RESULTS)
+$(FRAMES_VIEW_TARGETS): private STAMPS = $(FRAMES_VIEW_STAMPS)
+$(FRAMES_VIEW_TARGETS): private REPORTS = $(FRAMES_REPORTS)
+$(FRAMES_VIEW_TARGETS): private LOGS = $(FRAMES)/logs
+$(FRAMES_VIEW_TARGETS): private BUILD = $(FRAMES)
+
+frames-views: $(FRAMES_VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "frames views: $$file is missing or empty"; exit 1; }; done
+	@ls -l $^
+
+$(FRAMES_VIEW_STAMPS)/views_spef.hash: $(FRAMES_RESULTS)/final.def FORCE
+	$(call stamp,$< flow/view_parasitics.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(VIEW_EXTRACTOR) $(CHECK_LEFS))
+
+$(FRAMES_VIEW_SPEF): $(FRAMES_VIEW_STAMPS)/views_spef.hash
+	@mkdir -p $(VIEWS)
+	$(call run,views_spef,PARASITICS_LEFS="$(CHECK_LEFS)" PARASITICS_DEF=$(FRAMES_RESULTS)/final.def \
+	  PARASITICS_RC=$(PLATFORM_DIR)/setRC.tcl PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  PARASITICS_SPEF=$@ $(VIEW_EXTRACTOR) flow/view_parasitics.tcl)
+
+$(FRAMES_VIEW_STAMPS)/views.hash: $(FRAMES_RESULTS)/final.odb $(FRAMES_VIEW_SPEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(LATE_SCRIPTS) flow/views.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS) $(VIEW_CORNERS) $(VIEW_MODES))
+
+$(FRAMES_VIEW_MODELS) &: $(FRAMES_VIEW_STAMPS)/views.hash
+	@mkdir -p $(VIEWS)
+ifeq ($(GRADE),1100)
+	$(call view_constraints,func)
+	$(call view_constraints,shift)
+	$(call view_constraints,mbist)
+endif
+	$(call view_model,SS)
+	$(call view_model,TT)
+	$(call view_model,FF)
+
+$(FRAMES_VIEW_COPIES): $(FRAMES_VIEWS)/$(TOP).%: $(FRAMES_RESULTS)/final.%
+	@mkdir -p $(FRAMES_VIEWS)
+	cp $< $@
+
+ifeq ($(GRADE),1250)
+$(FRAMES_VIEW_STAMPS)/view_sdcs.hash: $(FRAMES_VIEW_STAMPS)/views.hash FORCE
+	$(call stamp,$< flow/grade_1250/view_constraints.tcl,$(TIMER) $(VIEW_SDC_SESSIONS))
+
+$(FRAMES_VIEW_SDCS) &: $(FRAMES_VIEW_STAMPS)/view_sdcs.hash $(FRAMES_VIEWS)/$(TOP).v $(FRAMES_VIEW_SPEF) \
+  $(foreach corner,$(VIEW_CORNERS),$(filter $(TIMING_LIBERTY)/%,$(call timing_libs,$(corner))))
+	@mkdir -p $(VIEWS) $(LOGS)
+	@start=$$(date +%s); pids=""; \
+	  for session in $(VIEW_SDC_SESSIONS); do \
+	    mode=$${session%_*}; corner=$${session#*_}; \
+	    FLOW_LIBS="$$(echo $(call timing_libs,SS) | sed "s/_SS_/_$${corner}_/g")" FLOW_NETLIST=$(VIEWS)/$(TOP).v \
+	      FLOW_SPEF=$(VIEW_SPEF) FLOW_SDC=$(MODE_SDC)/$$mode.sdc FLOW_VIEW_SDC=$(VIEWS)/$(TOP)_$$session.sdc \
+	      FLOW_REPORTS=$(REPORTS)/views_$$session $(TIMER) flow/grade_1250/view_constraints.tcl \
+	      > $(LOGS)/views_$$session.log 2>&1 & pids="$$pids $$!"; done; \
+	  failed=""; set -- $(VIEW_SDC_SESSIONS); \
+	  for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	  if [ -n "$$failed" ]; then echo "view SDCs failed:$$failed, see $(LOGS)/views_*.log"; exit 1; fi; \
+	  echo "view_sdcs: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+
+$(FRAMES_VIEW_MODELS): $(FRAMES_VIEW_SDCS)
+endif
+
+# Own checks of each ECO database: every own check of its grade on the ECO's netlist, layout, views
+# and scan chains, with the patched RTL, and the ECO's LEF abstract against release 2.0's
+ifeq ($(GRADE),1100)
+FRAMES_CONFIG := signoff/gyulor_pdm_frames.toml
+FRAMES_SIGNOFF := $(SIGNOFF_RUNS)/$(TOP)-frames
+else
+FRAMES_CONFIG := signoff/gyulor_pdm_$(GRADE)_frames.toml
+FRAMES_SIGNOFF := $(SIGNOFF_RUNS)/$(TOP)_$(GRADE)-frames
+endif
+FRAMES_CHECKS := $(FRAMES)/checks
+FRAMES_CHECK_SETTINGS = CHECK_RESULTS=$(FRAMES_RESULTS) CHECK_CHAINS=$(FRAMES_RESULTS)/scan_chains.tsv \
+  CHECKS=$(FRAMES_CHECKS) MODELS=$(MODELS) TIMING_LIBERTY=$(TIMING_LIBERTY) VIEWS=$(FRAMES_VIEWS) \
+  RTL="$(FRAMES_RTL)" EQUIVALENCE_STAGES=$(FRAMES_SYNTH)/stages SDC_READBACK_REPORT=$(FRAMES_SIGNOFF)/report.json
+
+.PHONY: frames-checks frames-checks-bad check-frames-lef check-frames-lef-bad
+frames-checks: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
+	@status=0; \
+	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) own-checks || status=1; \
+	  $(MAKE) --no-print-directory check-frames-lef || status=1; \
+	  if [ $$status -ne 0 ]; then echo "frames checks failed"; exit 1; fi; echo "frames checks passed"
+
+frames-checks-bad: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
+	@status=0; \
+	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) own-checks-bad || status=1; \
+	  $(MAKE) --no-print-directory check-frames-lef-bad || status=1; exit $$status
+
+# The LEF abstract is what the chip placed, so the ECO must leave it as release 2.0 has it
+check-frames-lef:
+	@test -s $(VIEWS)/$(TOP).lef || { echo "lef abstract: CANNOT RUN: no release 2.0 LEF $(VIEWS)/$(TOP).lef, see make views"; exit 2; }
+	@python3 scripts/compare_lef.py --reference $(VIEWS)/$(TOP).lef --lef $(FRAMES_VIEWS)/$(TOP).lef --macro $(TOP)
+
+# One pin of the ECO's abstract moved by one track, which the comparison must find
+check-frames-lef-bad:
+	@mkdir -p $(FRAMES_CHECKS)
+	@awk '/^  PIN s_axis_tvalid$$/ { pin = 1 } pin && /RECT/ && !done { $$3 = sprintf("%.3f", $$3 + 0.108); $$5 = sprintf("%.3f", $$5 + 0.108); done = 1 } { print }' \
+	  $(FRAMES_VIEWS)/$(TOP).lef > $(FRAMES_CHECKS)/moved_pin.lef
+	@! cmp -s $(FRAMES_VIEWS)/$(TOP).lef $(FRAMES_CHECKS)/moved_pin.lef || { echo "lef abstract: CANNOT RUN: no pin s_axis_tvalid to move"; exit 2; }
+	@python3 scripts/compare_lef.py --reference $(VIEWS)/$(TOP).lef --lef $(FRAMES_CHECKS)/moved_pin.lef --macro $(TOP) \
+	  > $(FRAMES_CHECKS)/lef_bad.txt 2>&1; \
+	  $(call expect_rejection,$(FRAMES_CHECKS)/lef_bad.txt,MISS PIN s_axis_tvalid,ECO abstract with one pin moved)
+
+# Sign-off of each ECO database with its configuration
+frames-signoff: $(FRAMES_SOURCE)/patched $(FRAMES_FILES) $(FRAMES_RESULTS)/final.gds $(FRAMES_VIEW_FILES) $(MACRO_POWER_VIEW)
+	signoff run $(FRAMES_CONFIG) $(SIGNOFF_ARGS) --out $(FRAMES_SIGNOFF)
+
+# The patched design and testbench of the ECO configuration, as the landing checks run them
+.PHONY: frames-function-checks
+frames-function-checks: $(FRAMES_SOURCE)/patched $(MACRO_POWER_VIEW)
+	signoff run $(FRAMES_CONFIG) --only lock,design,bench --out $(FRAMES)/signoff_ci/function
+
+# The frame counters alone in the four-state simulator: the wrap at 65,536, clears meeting events
+# on each side, and the register port's reset. The bad case is the counter with a clear that drops
+# the frames in flight.
+FRAME_COUNT_CHECKS := build/frames/checks/frame_count
+frame_count_bench = mkdir -p $(2) && { $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_TOP) frame_count_tb tests/frame_count_tb.sv \
+  $(1) > $(2)/simulation.log 2>&1; status=$$?; \
+  $(call verdict,$(3),$(2)/simulation.log,^BENCH PASS$$,^(BENCH FAIL|ERROR)); }
+
+.PHONY: check-frame-count check-frame-count-bad
+check-frame-count: $(FRAMES_SOURCE)/patched
+	@$(call frame_count_bench,$(FRAMES_SOURCE)/rtl/gpdm_frame_count.sv,$(FRAME_COUNT_CHECKS)/rtl,frame counters of the patched RTL)
+
+check-frame-count-bad: $(FRAMES_SOURCE)/patched
+	@rm -rf $(FRAME_COUNT_CHECKS)/bad && mkdir -p $(FRAME_COUNT_CHECKS)/bad
+	@cp $(FRAMES_SOURCE)/rtl/gpdm_frame_count.sv $(FRAME_COUNT_CHECKS)/bad/
+	@patch -s -p1 -d $(FRAME_COUNT_CHECKS)/bad < tests/cases/frame_count_bad/clear_drops_frames_in_flight.patch
+	@( $(call frame_count_bench,$(FRAME_COUNT_CHECKS)/bad/gpdm_frame_count.sv,$(FRAME_COUNT_CHECKS)/bad/run,frame counters with a clear that drops the frames in flight) ) \
+	  > $(FRAME_COUNT_CHECKS)/bad/result.txt 2>&1; \
+	  $(call expect_rejection,$(FRAME_COUNT_CHECKS)/bad/result.txt,FAIL,frame counters with a clear that drops the frames in flight)
+
+# Small picture of the ECO layout with its added cells marked, titled with the run and commit
+.PHONY: frames-picture
+frames-picture: $(FRAMES_RESULTS)/final.def
+	@mkdir -p $(FRAMES)/pictures
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(FRAMES_RESULTS)/final.def --start-def $(HANDOFF_RESULTS)/final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --title 'frame-counter ECO, $(GRADE) MHz, $(PICTURE_TITLE)' \
+	  --out $(FRAMES)/pictures/eco_small.png

@@ -7,7 +7,11 @@ cases came later from a reading of the plan against the statement of work.
 Each finding below has the fix that the plan took, or the reason for none, and
 the test or run that covers it. Test runs are named as in ``design.json``.
 The plan's section on the 1.25 GHz grade and its limits were read the same
-way, and rows S1 to L2 hold what that reading found.
+way, and rows S1 to L2 hold what that reading found. The plan's section on the
+frame-counter ECO of release 2.1 was read twice more in the same way, against
+the released design's documents, RTL, constraints and sign-off
+configurations, and rows F1 to F9 hold what those readings found. The runs of
+the patched testbench are those of ``design_frames.json``.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +336,97 @@ way, and rows S1 to L2 hold what that reading found.
        floorplan check holds the L, the pin edges and the macros' rows.
      - the locked die-area goal of the grade, and the grade's floorplan check
        at a die width of 149.58 um
+   * - F1
+     - Frames 1 to 7 accepted and 1 to 6 delivered, then a core reset of four
+       cycles in line 100 of frame 7. Counters that clear on the core reset
+       read 0 on both sides, and the lost frame cannot be seen.
+     - serious
+     - The counts keep their values through the core reset and clear on the
+       synchronized register port reset and on ``CONTROL[1]``. The input event
+       and the output head state still clear on the core reset.
+     - ``test=resets`` of the patched testbench (a core reset in mid-frame
+       leaves input minus output one higher, a register port reset alone
+       gives 0 on both counts), in both grades
+   * - F2
+     - New flops on the nearest clock leaf: most output FIFO flops hang on a
+       gate that opens only when the head loads, and the register file's
+       neighbours are on ``lite_clk``, which misses a one-cycle core pulse in
+       every other cycle.
+     - serious
+     - Every new core-domain flop hangs on a new leaf buffer fed from the
+       input of an ungated ``core_clk`` leaf buffer, chosen by clock and gate
+       (``eco/frame_changes.py``), and the clear request on ``lite_clk``. The
+       new leaf buffers stand under the frozen clock tree's exceptions.
+     - the sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks of both ECO
+       configurations, and ``test=backpressure`` (an output start beat held
+       100 cycles at the head) on both ECO netlists in ``gatesim``
+   * - F3
+     - A clear between a frame's input and output start beats leaves input 0
+       and output 1, so input minus output reads 65,535.
+     - minor
+     - A clear sets the input count to input minus output and the output
+       count to 0. The counters keep that difference in a register of their
+       own, so the clear only selects it.
+     - ``test=backpressure`` (a clear while an output start beat is held) and
+       ``test=regs`` (a clear swept across an input and an output count), and
+       the unit testbench ``make check-frame-count``
+   * - F4
+     - Events from the stream units' own registers: a one-cycle core reset
+       holds ``m_axis_tvalid`` low with a start beat at the head and
+       ``m_axis_tready`` high, and the output count rises with no beat out. A
+       start beat held across the end of a core reset is counted twice.
+     - serious
+     - The input event is taken from ``s_axis_tready`` after its reset gate,
+       and the output event from the head's state only after a cycle in which
+       ``m_axis_tvalid`` was high. The input event and the head state clear on
+       the core reset, and a beat taken on the edge on which the reset asserts
+       is still counted, since it has left the block.
+     - ``test=resets`` (a core reset of one and of four cycles with a start
+       beat at the head, and an input start beat held valid across the end of
+       a core reset, counted once)
+   * - F5
+     - A second register on the long output pulse, left to the layout of one
+       grade, is a register that the patched RTL lacks, and the lag would
+       differ between the grades.
+     - minor
+     - The register count (53) is fixed in the patched RTL and is the same in
+       both grades, with no second register on the pulse.
+     - the sign-off's ``equiv`` and ``rtl`` checks and the own equivalence
+       proof on both ECO netlists, and the lag checks of ``test=regs`` at
+       909 and 800 ps
+   * - F6
+     - The output event loads ``m_axis_tready``, which lies on the 1.25 GHz
+       grade's worst path, and a repair that sets start cells back to placed
+       can move one.
+     - serious
+     - The output event never reads ``m_axis_tready``. Every start cell stays
+       locked and marked do-not-touch through the ECO's placement and
+       repair, and start nets gain buffers only where a rerouted clock net
+       moved a start register's hold under the flow's margin.
+     - the sign-off's ``slack`` and ``frozen`` checks and the setup goals of
+       both ECO configurations
+   * - F7
+     - The ECO's repair of hold only where the slack is under 5 ps, and only
+       to 5 ps, leaves new short paths at +5 to +9 ps.
+     - minor
+     - New paths are repaired to the flow's 10 ps, and an own goal holds every
+       mode's worst hold at +9 ps or more.
+     - the hold goals of both ECO configurations
+   * - F8
+     - The purpose overclaimed: a frame dropped upstream while
+       ``s_axis_tready`` is low never reaches the block, and input minus
+       output reads 1 for up to 6,208 cycles after each input start beat.
+     - minor
+     - The interface document names losses inside the block and gives the
+       in-flight window.
+     - the interface document's section "Frame counters", and ``test=frames``
+       (reads before, within and after the window)
+   * - F9
+     - Stitched by location, the new flops in the south strip all join chain
+       0, from 872 to about 905 flops.
+     - minor
+     - The new flops are spread over the chains whose ends are nearest, four
+       at most a chain, and the ``lite_clk`` flop goes into the ``lite_clk``
+       chain.
+     - the own scan shift check on both ECO netlists, whose report gives the
+       chain lengths

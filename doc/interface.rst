@@ -560,9 +560,10 @@ reset asserts has left the block and is counted. A beat that the reset drops
 from the output head is not counted. The register port's reset sets both counts
 to 0 on every ``core_clk`` edge while its synchronized reset is asserted, and on
 the one after, since the counters take that reset through a register of their
-own. Beats taken up to the edge on which the synchronized reset falls are not
-counted, and a frame in flight across the reset then makes the output count
-pass the input count by one. From power-up the
+own. Input start beats taken up to the edge on which the synchronized reset
+falls are not counted, nor are output start beats taken before that edge,
+since each lags by its own number of cycles. A frame in flight across the
+reset then makes the output count pass the input count by one. From power-up the
 counts are unknown until the register port has been reset with the core reset
 applied at least once before the register reset ends.
 

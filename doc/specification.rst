@@ -958,6 +958,121 @@ scripts take their filler cells from the grade, and for the 1.1 GHz grade that
 is the same RVT and LVT list as before. ``make signoff`` of the 1.1 GHz grade
 then shows the same by repeating release 1.2's verdicts and figures.
 
+Frame counters (release 2.1)
+----------------------------
+
+Release 2.1 adds ``FRAME_COUNT`` and ``CONTROL[1]`` (see the Gyulor-PDM
+interface, section "Frame counters") to both grades as a functional ECO on
+their release 2.0 hand-off databases. The outline, the pins, the LEF abstract,
+the supply and the placement of every start cell stay as they are, so the chip
+integrates the new block in the same slot. ``rtl/`` and ``tb/`` stay as release
+2.0 has them. The change is two patches that make applies to a copy in
+``build/frames/source`` (``make frames-sources``), and one ECO script that
+serves both grades.
+
+Logic
+~~~~~
+
+The patched RTL keeps the new logic in two modules of its own, which synthesis
+keeps with their borders, so that the ECO can find their cells by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - flops
+     - holds
+   * - ``gpdm_frame_count`` (``u_frame_count``)
+     - ``core_clk``
+     - 52
+     - the input event, the output head state and event, the register
+       port's reset taken into the core domain, and the input, output and
+       difference counts of 16 bits each
+   * - ``gpdm_frame_register`` (``u_regfile.u_frame_register``)
+     - ``lite_clk``
+     - 1
+     - the clear request, the ``FRAME_COUNT`` read select, the ``ID``
+       revision byte and the ``OKAY`` responses for address 0x28
+
+The input event is the port-side handshake (``s_axis_tvalid``,
+``s_axis_tready`` after its reset gate, ``s_axis_tuser``), registered. The
+output event never reads ``m_axis_tready``, which arrives 455 ps into the
+cycle and lies on the 1.25 GHz grade's worst path. It is read from the head
+register instead: ``out_head_q`` holds that a start-of-frame beat was valid at
+the port in the last cycle, and the event is set once that beat is gone from
+the head. A reset empties the head without a transfer, and ``out_head_q`` is
+clear after every reset cycle, so a dropped beat is never counted. The event
+of a beat taken on the edge on which the reset asserts is kept, because that
+beat has left the block.
+
+A clear must keep the frames in flight, which takes input minus output. The
+counters hold that difference in a third register, updated with the other two,
+so a clear only selects it and no subtraction lies on any path. Each count
+moves by one at most in a cycle. Both the plain adders and a chain of carry
+terms came out of synthesis as ripple chains that missed the period (runs r25
+and r26), so each bit of a step takes its carry from all the bits below it at
+once. The register port's reset reaches the counters through a core-domain
+register, so that the long reset tree of the register file is not on their
+paths. The clear request is a ``lite_clk`` register, so every clear lasts two
+``core_clk`` cycles, and the counters give the same counts when it acts twice.
+
+The register file's decode stays as release 2.0 has it. Its read data and
+response registers take their next values through ``gpdm_frame_register``,
+which changes them only for address 0x28 and the ``ID`` revision byte. The
+ECO therefore adds cells ahead of those registers and removes none.
+
+Each counter lags its beat by a fixed number of cycles, 1 for the input count
+and 2 for the output count, the same in both grades. The register count (53)
+is fixed in the patched RTL, so both ECO netlists are proved against the same
+design.
+
+ECO script
+~~~~~~~~~~
+
+``make frames`` runs the ECO of a grade as stages of its own, from the grade's
+rebuilt release 2.0 hand-off database (the 1.1 GHz one with the hot-spot
+straps):
+
+#. ``frames_synth`` synthesizes the patched RTL with the block's own
+   synthesis script.
+#. ``eco/frame_changes.py`` finds the difference. The cells of the modules
+   that only the patched netlist has are the new cells. Every net that enters
+   them is found in the hand-off netlist by its function, from random values
+   on every register, macro output and port of both netlists, and where a
+   function has several equal nets (the branches of a reset tree), the one
+   driven nearest the new loads is taken. The registers that the new modules
+   feed are registers of the hand-off netlist whose data input they take
+   over. Every other register of the patched netlist must have a name in the
+   hand-off netlist, or the script stops.
+#. The same script places each new cell at the mean of its fixed and new
+   connections, hangs the new flops of each clock on new leaf buffers (copies
+   of the nearest ungated leaf buffer of that clock, fed from its input net,
+   at most 16 flops each), gives each cluster a scan-enable buffer beside the
+   nearest start flop, and appends the new flops to the ends of the nearest
+   scan chains, at most four a chain, and the ``lite_clk`` flop to the
+   ``lite_clk`` chain.
+#. ``eco/frame_counters.tcl`` adds the cells and nets to the hand-off
+   database, legalizes the new cells with every start cell locked, routes the
+   changed nets, and repairs. Start cells and start nets are kept as they
+   are, so only the new nets gain buffers. The new paths are repaired to the
+   start design's worst setup slack and to the flow's hold margin of 10 ps.
+   The rerouted clock nets move the clock of a few start registers, and a
+   start register that falls under 10 ps of hold has its data net opened to
+   repair. The rows are then filled again.
+
+A tap buffer isolates every start net that gains new loads, so that no start
+path sees more than one pin and a short stub.
+
+Keeping release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+``make check-release-files-1250`` holds every file that builds release 2.0's
+1.25 GHz grade to that release byte for byte, together with the commands of
+its build as a dry run, in the same way as ``make check-release-files`` holds
+the 1.1 GHz grade to release 1.2. Its bad case makes the grade's core clock
+760 ps and must be rejected.
+
 Power-virus workload
 --------------------
 

@@ -184,14 +184,154 @@ Other tests
   control logic. Mutant 3, fail map bit 7 stuck at 0 in the register read
   data, is caught by ``test=mbist_faults``.
 
+Frame counters (release 2.1)
+----------------------------
+
+Release 2.1 adds ``FRAME_COUNT``, ``CONTROL[1]`` and the ``ID`` revision 0x02.
+The locked testbench stays as it is in ``tb/``, and ``make frames-sources``
+applies ``eco/frame_counters_tb.patch`` to a copy in ``build/frames/source``,
+beside the RTL patch. The ECO configurations (``design_frames.json`` and
+``design_1250_frames.json``) run that copy. The patch keeps the twelve runs
+and adds checks to them, since the sign-off bench takes twelve runs at most.
+It changes only the expectations that release 2.1 changes (``ID`` reads
+0x47504402, and 0x28 is a mapped address that answers ``OKAY``) and the
+stream driver's race.
+
+The patch adds ``tb/gpdm_tb_frames.svh``, which holds a model of the two
+counts built from what the bench sees at the pins. On every ``core_clk`` edge
+it takes the start-of-frame handshakes of both streams and enters them with
+the lags of the interface document (input one edge, output two). It applies a
+clear on the two edges after the one on which the write response of
+``CONTROL[1]`` rises. It holds the counts at 0 while the register port's
+synchronized reset is asserted and on the edge after, and drops the input
+start beats taken up to the edge on which that reset falls and the output
+start beats taken before it. Every read of ``FRAME_COUNT`` in every run is
+compared with the model on the edge that accepts it, the reads of the random
+register traffic included. Each run ends with one more read, and fails if no
+read reached the model. The new sequences also check values that we work out
+from the jobs that the driver sent, so that the model is not the only judge.
+
+Stream driver race. After an idle cycle the stream driver waits a quarter
+period twice and then waits for the falling edge of ``core_clk``. At a period
+that is an exact multiple of 4 ps the two waits end in the time step of that
+falling edge, and if the clock generator has already run in that step, the
+edge wait misses the edge and the beat goes out one cycle late. The patch
+replaces the edge wait in ``stream_cycle`` with a wait for ``core_clk`` to be
+low, which returns at once when the edge has already happened in that step.
+With this change alone each of the twelve runs at 909 ps printed the same log
+as the locked testbench, cycle for cycle, and at 800 ps no beat goes out late.
+The ECO configuration of the 1.25 GHz grade therefore runs ``test=resets`` at
+800 ps. Release 2.0's own configuration keeps the locked bench and its 801 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the patch adds
+   * - every run
+     - each ``FRAME_COUNT`` read against the port model, and a last read at
+       the end
+   * - ``test=frames``
+     - 25 frames counted on both streams, one frame in flight while a frame
+       runs in step with the flush, reads from before a frame's input start
+       beat to past ``3 * WIDTH / 2 + 66`` cycles after it (in flight inside,
+       level after)
+   * - ``test=malformed``
+     - counts after each malformed case (two start beats counted for
+       ``SOF_MID``, none for the beats of ``NO_SOF``), after the abandoned
+       frame (counted on the input side only) and after each pause around
+       ``FLUSH_TIMEOUT``
+   * - ``test=backpressure``
+     - reads during the random back-pressure, an output start beat held 100
+       cycles at the head (output count unchanged), a clear while it is held
+       (input minus output kept), both counts level once it is taken
+   * - ``test=regs``
+     - revision 0x02, ``FRAME_COUNT`` read-only with ``OKAY`` on read and
+       write, ``CONTROL[1]`` without its byte strobe, ``CONTROL[0]`` leaving
+       the counts alone, ``CONTROL`` reading 0 after a clear, the lag of each
+       count on both sides of its edge (a read accepted on ``lite_clk`` edge R
+       holds input beats up to R - 2 and output beats up to R - 3), a clear
+       swept across the count of an input and of an output start beat, a read
+       that meets a clear
+   * - ``test=resets``
+     - each reset alone in mid-frame (the core reset keeps the counts, the
+       register port reset clears them), a read in the first cycle after
+       each, a clear with the output count above the input count (65,535),
+       an input and an output start beat taken on each edge around the end of
+       a register port reset, a core reset of one and of four cycles with an
+       output start beat at the head (dropped, or taken on the edge on which
+       the reset asserts), an input start beat held valid across the end of a
+       core reset (counted once), a clear swept across a core reset, and 16
+       rounds of minimum-length resets, alone and together, from a random
+       point of one or two frames and of a read or clear
+   * - ``test=random``, seeds 1 and 2
+     - reads and clears of the frame counts at random times, and input minus
+       output 0 at the end
+
+Every added check was made to fail once by a wrong expectation in a copy of
+the bench, 63 of them in all, and each of those runs failed with the message
+of that check. The first read after a register port reset was made to fail
+again after its expectation followed the final text of the interface
+document.
+
+The unit testbench ``tests/frame_count_tb.sv`` (``make check-frame-count``, in
+CI) drives ``gpdm_frame_count`` alone in the four-state simulator, behind an
+output head that behaves as the output FIFO's (``m_axis_tvalid`` gated by the
+core reset, the start-of-frame flag kept). It covers what the full bench
+cannot reach in its time: the wrap of both counts at 65,536, a clear swept
+from 8 cycles before to 8 cycles after an output start beat (the outcome must
+change once) and across an input start beat (it must not change), the
+register port reset with beats and a clear inside it, and a start beat on
+each stream swept across the end of that reset. It checks counts after six
+quiet cycles and never the cycle on which they change, which the full bench
+does. Thirty wrong expectations were each seen to fail, and its bad case, a
+counter whose clear drops the frames in flight
+(``tests/cases/frame_count_bad``), must fail (``make check-frame-count-bad``).
+
+``model/gpdm_model.py`` holds ``FrameCounter`` (both counts, the clear, the
+register port reset, the wrap), tested by ``model/test_model.py``. The case
+generator does not use it, and the generated cases are the same as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - twelve runs, one thread
+     - 909 ps
+     - 800 ps
+   * - locked testbench on the release 2.1 RTL
+     - 5.4 s
+     - 5.9 s
+   * - patched testbench
+     - 6.3 s
+     - 6.8 s
+
+The limit for all twelve is 40 s. On the patched RTL every run of the
+patched testbench passes at both periods, in the sign-off's bench check
+(SIGNOFF PARTIAL with ``--only bench``, 16 of 16 items) and in the four-state
+simulator, and the unit testbench passes.
+
+Not tested:
+
+* The wrap at 65,536 is tested on the counter alone, never through the pins.
+* A clear that meets the start or the end of a register port reset is checked
+  only through the model in the random reset rounds.
+* ``test_mode`` with the synchronizers bypassed, and memory BIST, see the
+  counts only through the read at the end of each run.
+* The model and the explicit checks both rest on the bench's own view of the
+  ports, so a fault in how the bench samples a handshake would mislead both.
+* The in-flight window is checked against its limit only without
+  back-pressure. With back-pressure only the model checks the reads.
+
 Known weaknesses
 ----------------
 
 These were found by the mutation check or by reading, and are not covered.
 
-* The testbench races its own falling edge at periods that are a multiple of
-  4 ps (800 ps among them), so the 1.25 GHz grade runs ``test=resets`` at
-  801 ps, as described under "Testbench runs".
+* The locked testbench races its own falling edge at periods that are a
+  multiple of 4 ps (800 ps among them), so release 2.0's configuration of the
+  1.25 GHz grade runs ``test=resets`` at 801 ps, as described under
+  "Testbench runs". The release 2.1 bench patch mends the race, and the ECO
+  configurations run every test at their grade's own period.
 
 * BIST sees only single faults of the macro model, one stuck or inverted bit
   at a time. Coupling and address faults are never injected, and no run puts
