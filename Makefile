@@ -1152,6 +1152,9 @@ FRAMES_VIEW_SDCS := $(call frames_view,$(VIEW_SDCS))
 FRAMES_VIEW_SPEF := $(call frames_view,$(VIEW_SPEF))
 FRAMES_VIEW_COPIES := $(call frames_view,$(VIEW_COPIES))
 FRAMES_VIEW_FILES := $(call frames_view,$(VIEW_FILES))
+# The own checks of an ECO database run in a make of their own with VIEWS set to its views, where
+# the rules of the release views already make these files
+ifneq ($(VIEWS),$(FRAMES_VIEWS))
 FRAMES_VIEW_TARGETS := $(FRAMES_VIEW_MODELS) $(FRAMES_VIEW_SDCS) $(FRAMES_VIEW_SPEF) $(FRAMES_VIEW_STAMPS)/views.hash \
   $(FRAMES_VIEW_STAMPS)/views_spef.hash $(FRAMES_VIEW_STAMPS)/view_sdcs.hash
 $(FRAMES_VIEW_TARGETS): private VIEWS = $(FRAMES_VIEWS)
@@ -1213,6 +1216,7 @@ $(FRAMES_VIEW_SDCS) &: $(FRAMES_VIEW_STAMPS)/view_sdcs.hash $(FRAMES_VIEWS)/$(TO
 	  echo "view_sdcs: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 
 $(FRAMES_VIEW_MODELS): $(FRAMES_VIEW_SDCS)
+endif
 endif
 
 # Own checks of each ECO database: every own check of its grade on the ECO's netlist, layout, views

@@ -343,6 +343,23 @@ def run(args):
 
     positions = spread(fixed)
 
+    # Nets from which logic alone leads to an output port. A tap there slows a port's path, whose
+    # budget is the tightest in test modes, so of equal nets one off such paths is taken first.
+    to_port = set(port for port, direction in frozen["ports"].items() if direction == "output")
+    frontier = list(to_port)
+    while frontier:
+        net = frontier.pop()
+        driver = frozen_drivers.get(net)
+        if not driver or driver[0] != "cell":
+            continue
+        cell = frozen_cells[driver[1]]
+        if cell["master"] not in functions:
+            continue
+        for pin, input_net in cell["pins"].items():
+            if input_net and not input_net.startswith("1'b") and pin != driver[2] and input_net not in to_port:
+                to_port.add(input_net)
+                frontier.append(input_net)
+
     # Of equal frozen nets, such as the branches of a reset tree, the one driven nearest its new loads
     chosen = {}
     for net, candidates in matches.items():
@@ -357,7 +374,7 @@ def run(args):
         placed = [(c, point) for c, point in placed if point is not None]
         if not placed:
             raise EcoError(f"border net {net}: no placed driver among its frozen equals")
-        best = min(placed, key=lambda item: math.hypot(item[1][0] - ux, item[1][1] - uy))
+        best = min(placed, key=lambda item: (item[0][0] in to_port, math.hypot(item[1][0] - ux, item[1][1] - uy)))
         chosen[net] = best[0]
         fixed[net] = [best[1]]
     positions = spread(fixed)
@@ -572,7 +589,8 @@ def run(args):
         "new_flops_by_clock": {clock: sum(1 for n in new_flops if clock_of[n] == clock) for clock in ("core_clk", "lite_clk")},
         "tap_cells": len(taps),
         "registers_taken_over": sorted(taken_over),
-        "border_inputs": {net: {"frozen": chosen[net][0], "inverted": chosen[net][1], "equals": len(matches[net])}
+        "border_inputs": {net: {"frozen": chosen[net][0], "inverted": chosen[net][1], "equals": len(matches[net]),
+                                "to_output_port": chosen[net][0] in to_port}
                           for net in sorted(chosen)},
         "clock_buffers": clock_buffers,
         "chains": {chain: {"added": names, "length": len(chains[chain]) + len(names)} for chain, names in appended.items()},
