@@ -1023,7 +1023,8 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-block signoff-handoff signoff-frames signoff-stream signoff-grade-stream
 ifeq ($(GRADE),1100)
-signoff:
+# The patched sources and the macro's view serve both streams, so they are made first
+signoff: frames-sources $(MACRO_POWER_VIEW)
 	@$(MAKE) --no-print-directory --output-sync=line -k -j 2 signoff-stream signoff-grade-stream
 
 signoff-stream: signoff-layout handoff views

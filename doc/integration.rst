@@ -471,3 +471,78 @@ and mode (run r23). Each Liberty model is written from its own corner's
 functional SDC. The grade's ``core_clk``
 reaches its registers in 246.3 to 270.5 ps at SS and ``lite_clk`` in 256.4 to
 259.7 ps (r22, own clock check).
+
+Release 2.1: frame counters
+---------------------------
+
+Release 2.1 adds ``FRAME_COUNT`` and ``CONTROL[1]`` to both grades as a
+functional ECO on their release 2.0 hand-off databases (the interface
+document, section "Frame counters", and the specification, section "Frame
+counters (release 2.1)"). For the chip:
+
+* Register map. ``FRAME_COUNT`` at 0x28 is new and read-only, and 0x28 now
+  answers ``OKAY`` on read and write where it answered ``SLVERR``. ``CONTROL``
+  gains bit 1 (clear the frame counts, reads 0). The ``ID`` revision byte reads
+  0x02, so software can tell the releases apart (0x47504402 against
+  0x47504401). No other address or field changes.
+* Outline, pins, supply and LEF abstract. The ECO keeps the outline, every
+  pin, the grid and the placement of every start cell. The LEF abstract of
+  each grade equals release 2.0's, statement for statement
+  (``make frames-checks``, ``scripts/compare_lef.py``), so the chip's
+  floorplan and routing need no change.
+* Views. ``make frames-views`` writes each grade's views to
+  ``build/frames/views`` and ``build/grade_1250/frames/views`` under the same
+  names as release 2.0's, the 1.25 GHz grade's SDC once for each mode and
+  corner.
+
+Timing model. The new logic reads the stream ports' handshakes and the
+register port's decode and reset, and the ECO reroutes the clock nets that
+feed its new leaf buffers, so the Liberty arcs of those ports move. The
+table gives the largest change of each port group against release 2.0's
+model at SS, from ``scripts/compare_liberty.py`` on the views of run r27.
+Arcs not named moved by less than 0.5 ps. Where the tables changed their
+index points, the change is given as "new table".
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - 1.1 GHz grade
+     - 1.25 GHz grade
+     - cause
+   * - ``s_axil_araddr``, ``s_axil_arvalid`` setup
+     - up to +194 ps
+     - up to +131 ps
+     - the address now also selects ``FRAME_COUNT`` ahead of the read data
+       register
+   * - ``s_axil_rdata``, ``s_axil_rresp`` clock to output
+     - new tables, up to 5 ps where comparable
+     - new tables, up to 7 ps where comparable
+     - the read data and response registers' clock leaves were rerouted
+   * - other ``s_axil_*`` and ``lite_rst_n`` arcs
+     - up to 18 ps (``s_axil_rvalid``), most under 7 ps
+     - up to 14 ps (``s_axil_wready``), most under 4 ps
+     - the ``lite_clk`` branch that feeds the new clear register's leaf was
+       rerouted
+   * - ``s_axis_tuser`` setup
+     - +187 ps
+     - +89 ps
+     - a new path to the input event register
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tvalid``,
+       ``m_axis_tuser``, ``m_axis_tready``
+     - up to 26 ps (``m_axis_tuser``), the others under 8 ps
+     - under 9 ps
+     - the taps of the event logic on these nets
+   * - ``test_scan_in``, ``test_scan_out``
+     - up to 11 ps, new tables for the chains that gained flops
+     - up to 16 ps, new tables
+     - the new flops at the ends of the chains
+   * - ``lite_clk`` minimum period
+     - 830 to 1,136 ps, against its 1,818 ps period
+     - 796 to 923 ps, against its 1,600 ps period
+     - the new paths between the counters and the register file
+
+The sign-off still meets every port budget of the specification with these
+arcs (run r27), so a chip that times the block with its SDC budgets sees no
+new failure. A chip that times with the Liberty model must take the release
+2.1 model, above all for ``s_axis_tuser`` and the register port's address.
