@@ -27,6 +27,10 @@ EQUIVALENCE = python3 tools/eqcheck_run.py --top $(TOP) --template tools/eqcheck
   $(foreach lib,$(call corner_libs,SS),--lib $(lib)) --clock core_clk --clock lite_clk \
   --constant test_scan_en=0 --remove-port test_scan_out --threads $(THREADS) --wall 3600
 
+# Equivalence of two netlists, register by register, scan outputs off and scan enable held at 0
+EQUIVALENCE_NETLISTS = python3 tools/eqcheck_netlists.py --top $(TOP) $(foreach lib,$(call corner_libs,SS),--lib $(lib)) \
+  --clock core_clk --clock lite_clk --constant test_scan_en=0 --remove-port test_scan_out --threads $(THREADS) --wall 3600
+
 # Pictures come from the open tools
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
