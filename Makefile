@@ -1234,17 +1234,45 @@ FRAMES_CHECK_SETTINGS = CHECK_RESULTS=$(FRAMES_RESULTS) CHECK_CHAINS=$(FRAMES_RE
   CHECKS=$(FRAMES_CHECKS) MODELS=$(MODELS) TIMING_LIBERTY=$(TIMING_LIBERTY) VIEWS=$(FRAMES_VIEWS) \
   RTL="$(FRAMES_RTL)" EQUIVALENCE_STAGES=$(FRAMES_SYNTH)/stages SDC_READBACK_REPORT=$(FRAMES_SIGNOFF)/report.json
 
-.PHONY: frames-checks frames-checks-bad check-frames-lef check-frames-lef-bad
+.PHONY: frames-checks frames-checks-bad check-frames-lef check-frames-lef-bad check-frames-equivalence check-frames-equivalence-bad
 frames-checks: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
 	@status=0; \
-	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) own-checks || status=1; \
+	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) OWN_CHECKS="$(filter-out check-equivalence,$(OWN_CHECKS))" \
+	    own-checks || status=1; \
+	  $(MAKE) --no-print-directory check-frames-equivalence || status=1; \
 	  $(MAKE) --no-print-directory check-frames-lef || status=1; \
 	  if [ $$status -ne 0 ]; then echo "frames checks failed"; exit 1; fi; echo "frames checks passed"
 
 frames-checks-bad: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
 	@status=0; \
-	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) own-checks-bad || status=1; \
+	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) OWN_CHECKS="$(filter-out check-equivalence,$(OWN_CHECKS))" \
+	    own-checks-bad || status=1; \
+	  $(MAKE) --no-print-directory check-frames-equivalence-bad || status=1; \
 	  $(MAKE) --no-print-directory check-frames-lef-bad || status=1; exit $$status
+
+# The ECO netlist is proved equal to the patched RTL in two steps: the patched synthesis against the
+# patched RTL, with that synthesis' stages, and then the ECO netlist against the patched synthesis,
+# register by register. In one step the proof ended undecided with the stages of either synthesis,
+# since each fits only part of the ECO netlist (run r27).
+netlists_proof = mkdir -p $(2) && { test -f $(1) || { echo "equivalence: CANNOT RUN: no $(1)"; exit 2; }; } && \
+  { $(EQUIVALENCE_NETLISTS) --golden $(FRAMES_SYNTH)/synth.v --candidate $(1) --work $(2)/work > $(2)/proof.log 2>&1; \
+    status=$$?; tail -2 $(2)/proof.log; exit $$status; }
+
+check-frames-equivalence:
+	@$(MAKE) --no-print-directory RTL="$(FRAMES_RTL)" EQUIVALENCE_STAGES=$(FRAMES_SYNTH)/stages \
+	  CHECKS=$(FRAMES_CHECKS)/synthesis CHECK_NETLIST=$(FRAMES_SYNTH)/synth.v check-equivalence
+	@$(call netlists_proof,$(FRAMES_RESULTS)/final.v,$(FRAMES_CHECKS)/equivalence)
+
+# One OR gate of the Stokes adders of the ECO netlist becomes an AND gate, which the proof must find
+check-frames-equivalence-bad:
+	@mkdir -p $(FRAMES_CHECKS)/equivalence_bad
+	@sed '0,/OR2x2_ASAP7_75t_L \\u_stokes\./s//AND2x2_ASAP7_75t_L \\u_stokes./' $(FRAMES_RESULTS)/final.v \
+	  > $(FRAMES_CHECKS)/equivalence_bad/netlist.v
+	@! cmp -s $(FRAMES_RESULTS)/final.v $(FRAMES_CHECKS)/equivalence_bad/netlist.v || \
+	  { echo "equivalence: CANNOT RUN: no OR gate of u_stokes to change"; exit 2; }
+	@( $(call netlists_proof,$(FRAMES_CHECKS)/equivalence_bad/netlist.v,$(FRAMES_CHECKS)/equivalence_bad/run) ) \
+	  > $(FRAMES_CHECKS)/equivalence_bad/result.txt 2>&1; \
+	  $(call expect_rejection,$(FRAMES_CHECKS)/equivalence_bad/result.txt,^equivalence: .*\(FAIL\)$$,ECO netlist with one gate changed)
 
 # The LEF abstract is what the chip placed, so the ECO must leave it as release 2.0 has it
 check-frames-lef:
