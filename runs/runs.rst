@@ -48,6 +48,13 @@ the 1.25 GHz grade's configuration is run with ``--release`` as well.
      - r24
      - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks;
        every own check of both grades passes
+   * - 2.1 (not signed off)
+     - 0e1e339
+     - r27
+     - releases 1.2 and 2.0 as in r24; both ECO configurations SIGNOFF FAIL
+       on the shift-mode setup goal (1.532 and 1.524 ns against at least
+       1.544 and 1.533 ns); every own check of both ECO databases passes;
+       ``--release`` not run
 
 Table of runs
 -------------
@@ -330,3 +337,36 @@ Table of runs
      - 0
      - 0
      - r24_release.rst
+   * - r25
+     - d40bc12 and the working tree before it, both grades
+     - frame-counter ECO, routed, first rounds
+     - 50,040; 50,178 (patched synthesis of r27)
+     - 9,630 (placed, 1.1 GHz, r27)
+     - -719.1 to +26.0 (ECO stage)
+     - up to -11,480
+     - +3.2 to +10.6 ps
+     - 0
+     - 0
+     - r25_frames_eco_development.rst
+   * - r26
+     - c8e5b09 and the working tree before it, grade 1.25 GHz
+     - frame-counter ECO, routed
+     - 50,178 (patched synthesis of r27)
+     - 9,683 (placed, r27)
+     - -268.5 to +18.8 (ECO stage)
+     - up to -5,624
+     - +9.6 to +10.0 ps
+     - 0
+     - 0
+     - r26_frames_counters_1250.rst
+   * - r27
+     - 0e1e339 (clean checkout)
+     - make signoff of both grades and both ECO databases
+     - 49,732; 49,720; ECO 50,040; 50,178
+     - 9,571; 9,621; ECO 9,630; 9,683 (placed)
+     - +31.3; +16.2; ECO +31.3; +15.8
+     - 0
+     - +9.9 ps; +9.7 ps; ECO +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r27_release_2_1.rst

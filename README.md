@@ -10,7 +10,10 @@ cells and twelve 256 x 128 SRAM macros holding six lines of up to 4,096
 pixels. It comes in two speed grades for the same slot of the processor: the
 1.1 GHz grade of release 1.2, and a 1.25 GHz grade for a sensor at 180 frames
 per second, built from the same RTL with its own constraints, grid and
-layout settings (`make GRADE=1250`).
+layout settings (`make GRADE=1250`). Release 2.1 adds a register of frame
+counts (`FRAME_COUNT`) to both grades as a functional ECO on their release
+2.0 hand-off databases, with the outline, pins, LEF abstract and placement
+kept.
 
 <img src="runs/r17_placement_small.png" alt="placement of the hand-off layout by unit" width="240">
 
@@ -24,6 +27,15 @@ interface, and `runs/r17_supply.png` shows the base and hot-spot straps of
 the upper leg. `runs/r22_placement_1250.png` is the 1.25 GHz grade's
 placement by unit, which keeps the same regions, macros and pins.
 
+<img src="runs/r27_eco_1100.png" alt="frame-counter ECO, 1.1 GHz grade" width="200"> <img src="runs/r27_eco_1250.png" alt="frame-counter ECO, 1.25 GHz grade" width="200">
+
+The release 2.1 ECO layouts of the 1.1 GHz and the 1.25 GHz grade (run r27,
+commit 0e1e339), with the cells that the ECO added in red: the counters and
+the register file's changes in the channel beside the register file, the
+input event at the notch's inner edge, the output head state near the output
+FIFO, and the taps, leaf buffers and scan buffers beside the start nets that
+they serve.
+
 ## Releases
 
 | release | commit | run | verdict | what it changed |
@@ -32,6 +44,7 @@ placement by unit, which keeps the same regions, macros and pins.
 | 1.1 | ddfc230 | r15 | SIGNOFF PASS, 30 checks | straps that move no wire and keep off the critical nets |
 | 1.2 | d814d19 | r17 | SIGNOFF PASS, 30 checks | power and drop over the stream that the virus sustains, the view SPEF from the sign-off's extraction, the SDC read back and the hand-off netlist proven as own checks, pictures by unit |
 | 2.0 | af02818 | r24 | 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks; every own check of both grades passes | the 1.25 GHz grade beside the unchanged 1.1 GHz grade |
+| 2.1 (not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; every own check of both ECO databases passes; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
@@ -77,7 +90,48 @@ strap ECO, and its final layout is its hand-off database
 | memory BIST and scan shift on the final netlist | pass | pass: BIST clean and with a fault in each of the 12 macros; 16 chains shifted 1,145 cycles | pass: BIST clean and with a fault in each of the 12 macros; 16 chains shifted 1,145 cycles |
 | power-virus workload | toggles every window bit, a macro access every cycle | every window bit at 0.49 toggles a cycle or more over the stream, 99.9% of cycles access a macro (r16) | the same, on the grade's final netlist; own estimate 80.3 mW at TT against the sign-off's 80.7 mW (r24) |
 
-## Status
+## Release 2.1: frame counters
+
+Release 2.1 (run r27, commit 0e1e339, a clean checkout) is **not signed
+off**. `make signoff` rebuilt releases 1.2 and 2.0 byte for byte with their
+verdicts and recorded figures, and ran the frame-counter ECO of each grade on
+its hand-off database (`eco/`, `signoff/gyulor_pdm_frames.toml` and
+`signoff/gyulor_pdm_1250_frames.toml`). Every sign-off check of both ECO
+configurations passes, and every own check of both ECO databases passes, the
+two-step proof of the ECO netlist against the patched RTL and the LEF
+abstract's equality with release 2.0's among them. Each configuration fails
+one of its own goals, worst shift-mode setup within 2 ps of release 2.0's: the
+test-mode path from `lite_rst_n` through the register file's reset tree to
+the register port's outputs (4 ns in, 4 ns out) lost 14.1 ps (1.1 GHz) and
+11.3 ps (1.25 GHz) to the coupling of the ECO's new wires, and keeps over
+1.5 ns of slack. The goal stands in `signoff/pending` with two attempts made
+(r25, r27), and `signoff run --release` was not run on the ECO
+configurations, since it fails on any open item.
+
+| figure (sign-off, run r27) | limit or goal | 1.1 GHz ECO | 1.1 GHz release 2.0 | 1.25 GHz ECO | 1.25 GHz release 2.0 |
+|---|---|---|---|---|---|
+| setup func and mbist, SS | not negative; goal within 2 ps of release 2.0 | +31.266 ps | +31.265 ps | +15.825 ps | +16.231 ps |
+| setup shift, SS | the same | +1,532.2 ps (goal missed) | +1,546.3 ps | +1,523.9 ps (goal missed) | +1,535.2 ps |
+| hold, every mode, FF | goal at least +9 ps | +9.905 ps | +9.905 ps | +9.890 ps | +9.659 ps |
+| cells added, removed, moved, resized | no start cell moved or removed | 481, 0, 0, 0 | | 504, 0, 0, 0 | |
+| nets rerouted | recorded | 748 | | 1,148 | |
+| power over the sustained stream | (for the drop) | 70.40 mW | 70.23 mW | 80.96 mW | 80.73 mW |
+| worst static drop | 2.4% at the workload's power | 2.28% (15.9 mV) | 2.28% (15.9 mV) | 1.96% (13.7 mV) | 1.95% (13.7 mV) |
+| clock skew | 80 ps | 35.8 ps | 23.5 ps | 27.5 ps | 27.5 ps |
+| scan chains | balanced | 872 to 877 flops, `lite_clk` 144 | 872 to 873, 143 | 872 to 877, 144 | 872 to 873, 143 |
+| synthesized cells | about 50,000 | 50,040 | 49,732 | 50,178 | 49,720 |
+
+Closed for release 2.1: the specification of `FRAME_COUNT` (interface
+document, section "Frame counters"), the reference model, the RTL and
+testbench patches (the patch mends the bench's race at 800 ps, so the ECO
+configurations run every test at their grade's own period), the tests of the
+new function in the twelve runs and the counters' unit testbench, coverage and
+mutants on the patched design, the ECO script for both grades, the views and
+the integration notes (which list the Liberty arcs that moved), and the
+review rows F1 to F9. Open: the shift-mode setup goal of both ECO
+configurations, and with it the `--release` runs.
+
+## Status of release 2.0
 
 **Release 2.0 (run r24): both grades are signed off.** The release run
 (commit af02818, from a clean checkout under the project's parent) ran `make
@@ -171,7 +225,7 @@ shows the 1.1 GHz grade's base grid before the straps.
 | `tests/` | generated vectors (`tests/cases/`), the macro wrapper test, the own checks' benches and bad inputs |
 | `constraints/` | SDC by mode (func, shift, mbist) and the flow's SDC |
 | `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
-| `eco/` | the hot-spot straps, a metal-only ECO on the routed database |
+| `eco/` | the hot-spot straps, a metal-only ECO on the routed database; the frame-counter ECO of release 2.1 (RTL and testbench patches, the difference finder and the ECO script) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -185,15 +239,18 @@ four tools of the team and their versions), the ASAP7 platform under
 needed for the tests. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
-* `make ci` is the test command (`.ci/run` calls it, about 17 minutes on an
-  idle machine): the model's self-checks, the macro wrapper test, `signoff run
+* `make ci` is the test command (`.ci/run` calls it): the model's self-checks, the macro wrapper test, `signoff run
   --only lock,design,bench,coverage,mutants`, synthesis through global
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
   every file the 1.1 GHz grade reads is release 1.2's (`check-release-files`,
-  with its bad case), the one-cycle reset bench with its bad case, and then
-  the same function checks, reset bench, flow, equivalence, early sign-off
-  and floorplan check for the 1.25 GHz grade (`make GRADE=1250 ci-grade`).
+  with its bad case), the one-cycle reset bench with its bad case, the check
+  that every file of release 2.0's 1.25 GHz grade is unchanged
+  (`check-release-files-1250`, with its bad case), the patched design and
+  bench of the ECO configuration (`signoff run --only lock,design,bench`),
+  the counters' unit testbench with its bad case, and then the same function
+  checks, reset bench, flow, equivalence, early sign-off, floorplan check and
+  ECO design and bench for the 1.25 GHz grade (`make GRADE=1250 ci-grade`).
 * `GRADE=1250` on any target below builds or checks the 1.25 GHz grade in
   `build/grade_1250/`; without it every target is that of release 1.2.
 * `make signoff` rebuilds every stage to the GDS, applies the hot-spot ECO to
@@ -201,9 +258,18 @@ rebuilds from the committed files.
   from it, runs `signoff run` whole on the block's own configuration and on
   the hand-off configuration, and runs the project's own checks on the
   hand-off database (`make own-checks`; `make own-checks-bad` shows each of
-  them rejecting its bad case). It then does the same for the 1.25 GHz grade,
+  them rejecting its bad case). The 1.25 GHz grade runs the same beside it,
   whose final layout is its hand-off database and whose own checks add
-  `check-parasitics`.
+  `check-parasitics`. Each grade then runs the frame-counter ECO of release
+  2.1 on its hand-off database, its sign-off configuration and its own checks
+  (`make signoff-frames`).
+* `make frames-sources` applies the RTL and testbench patches of `eco/` to a
+  copy in `build/frames/source`; `make frames` synthesizes the patched RTL and
+  runs the ECO on the grade's hand-off database, `make frames-views` writes
+  its views, `make frames-checks` runs every own check of the grade on it
+  with the LEF comparison against release 2.0 (`make frames-checks-bad` for
+  the bad cases), `make frames-picture` marks its added cells, and
+  `make check-frame-count` runs the counters' unit testbench.
 * `make power-virus` and `make check-power-virus` write the power-virus
   stimulus, run it on the final netlist with its activity file, and measure
   the toggles, accesses and power by unit (`POWER_FROM=first_output` for the
