@@ -130,10 +130,14 @@ their wires, and the added coupling slowed them:
              rebuffer2203/Y              16.33 fF -> 17.52 fF
              _5271_/Y                     5.29 fF ->  6.00 fF    arrival +11.8 ps
 
-A trial after this run gave every new net twice the layers' spacing, so that
-new wires would keep off their neighbours. The 1.1 GHz grade's detailed route
-then held thousands of spacing and short violations after three minutes and
-was stopped. The goal stays open in ``signoff/pending`` for both grades, with
+Two trials after this run gave every new net twice the layers' spacing, so
+that new wires would keep off their neighbours. Each time the 1.1 GHz grade's
+detailed route held tens of thousands of spacing and short violations (30,664
+after its first optimization round in the second trial, against 254 without
+the rule), and the run was stopped. The next fix to try is a shift-mode look
+inside the ECO: time the start design's test-mode port paths before and after,
+and open to repair the start nets of those that lost more than the goal
+allows, as the ECO already does for hold. The goal stays open in ``signoff/pending`` for both grades, with
 two attempts made: the taps kept off paths to output ports (r25, in this
 run), and the spacing trial. Both paths keep more than 1.5 ns of slack, and
 functional setup and hold meet their goals.

@@ -106,7 +106,9 @@ the register port's outputs (4 ns in, 4 ns out) lost 14.1 ps (1.1 GHz) and
 11.3 ps (1.25 GHz) to the coupling of the ECO's new wires, and keeps over
 1.5 ns of slack. The goal stands in `signoff/pending` with two attempts made
 (r25, r27), and `signoff run --release` was not run on the ECO
-configurations, since it fails on any open item.
+configurations, since it fails on any open item. The next fix to try is a
+shift-mode look inside the ECO that opens the start nets of the test-mode
+port paths that lost slack to repair, as it does for hold (r27 record).
 
 | figure (sign-off, run r27) | limit or goal | 1.1 GHz ECO | 1.1 GHz release 2.0 | 1.25 GHz ECO | 1.25 GHz release 2.0 |
 |---|---|---|---|---|---|
