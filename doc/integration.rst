@@ -528,11 +528,13 @@ index points, the change is given as "new table".
      - +187 ps
      - +89 ps
      - a new path to the input event register
-   * - ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tvalid``,
-       ``m_axis_tuser``, ``m_axis_tready``
+   * - other stream arcs (``s_axis_tvalid``, ``s_axis_tready``,
+       ``s_axis_tlast``, ``m_axis_*``)
      - up to 26 ps (``m_axis_tuser``), the others under 8 ps
-     - under 9 ps
-     - the taps of the event logic on these nets
+     - under 9 ps, and new tables for ``s_axis_tready`` and 12 bits of
+       ``m_axis_tdata``
+     - the taps of the event logic on these nets, and new wires beside the
+       output head
    * - ``test_scan_in``, ``test_scan_out``
      - up to 11 ps, new tables for the chains that gained flops
      - up to 16 ps, new tables
