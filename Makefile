@@ -1230,9 +1230,10 @@ FRAMES_CONFIG := signoff/gyulor_pdm_$(GRADE)_frames.toml
 FRAMES_SIGNOFF := $(SIGNOFF_RUNS)/$(TOP)_$(GRADE)-frames
 endif
 FRAMES_CHECKS := $(FRAMES)/checks
-FRAMES_CHECK_SETTINGS = CHECK_RESULTS=$(FRAMES_RESULTS) CHECK_CHAINS=$(FRAMES_RESULTS)/scan_chains.tsv \
+FRAMES_LAYOUT_SETTINGS = CHECK_RESULTS=$(FRAMES_RESULTS) CHECK_CHAINS=$(FRAMES_RESULTS)/scan_chains.tsv \
   CHECKS=$(FRAMES_CHECKS) MODELS=$(MODELS) TIMING_LIBERTY=$(TIMING_LIBERTY) VIEWS=$(FRAMES_VIEWS) \
-  RTL="$(FRAMES_RTL)" EQUIVALENCE_STAGES=$(FRAMES_SYNTH)/stages SDC_READBACK_REPORT=$(FRAMES_SIGNOFF)/report.json
+  SDC_READBACK_REPORT=$(FRAMES_SIGNOFF)/report.json
+FRAMES_CHECK_SETTINGS = $(FRAMES_LAYOUT_SETTINGS) RTL="$(FRAMES_RTL)" EQUIVALENCE_STAGES=$(FRAMES_SYNTH)/stages
 
 .PHONY: frames-checks frames-checks-bad check-frames-lef check-frames-lef-bad check-frames-equivalence check-frames-equivalence-bad
 frames-checks: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
@@ -1243,9 +1244,11 @@ frames-checks: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
 	  $(MAKE) --no-print-directory check-frames-lef || status=1; \
 	  if [ $$status -ne 0 ]; then echo "frames checks failed"; exit 1; fi; echo "frames checks passed"
 
+# The bad cases take the ECO's layout, netlist and views. The RTL of the reset-outputs bad case is a
+# patched copy of rtl/, so they keep the release RTL.
 frames-checks-bad: $(FRAMES_SOURCE)/patched $(CELL_MODELS)
 	@status=0; \
-	  $(MAKE) --no-print-directory $(FRAMES_CHECK_SETTINGS) OWN_CHECKS="$(filter-out check-equivalence,$(OWN_CHECKS))" \
+	  $(MAKE) --no-print-directory $(FRAMES_LAYOUT_SETTINGS) OWN_CHECKS="$(filter-out check-equivalence,$(OWN_CHECKS))" \
 	    own-checks-bad || status=1; \
 	  $(MAKE) --no-print-directory check-frames-equivalence-bad || status=1; \
 	  $(MAKE) --no-print-directory check-frames-lef-bad || status=1; exit $$status
