@@ -147,5 +147,13 @@ Not run
 
 ``signoff run --release`` on the two ECO configurations was not run: a
 release run fails on any open item, and both configurations fail their goal.
-``make frames-checks-bad`` ran on both ECO databases after the release run
-(see below).
+``make frames-checks-bad`` ran in the release checkout after the run. On both
+ECO databases every bad case was rejected (the cut scan chain, BIST with
+unseen and with stuck faults, the overfull floorplan and layout, the
+SLVT-heavy netlist, the slow clock tree, the SDC without an input delay, the
+late workload, the two-level netlist, the ECO netlist with one gate changed
+and the abstract with one pin moved), but the reset-outputs case, which could
+not find its patched copy of the RTL, because the ECO's checks had handed it
+the patched sources. It checks the RTL alone, so from 2602f39 the ECO's bad
+cases keep ``rtl/``, and that case was then rejected ("s_axil_rvalid is
+unknown").
