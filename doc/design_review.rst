@@ -404,14 +404,18 @@ the patched testbench are those of ``design_frames.json``.
        repair, and start nets gain buffers only where a rerouted clock net
        moved a start register's hold under the flow's margin.
      - the sign-off's ``slack`` and ``frozen`` checks and the setup goals of
-       both ECO configurations
+       both ECO configurations (r27: no start cell moved, functional setup
+       within 0.4 ps of release 2.0's; the shift-mode goal is open, since the
+       new wires' coupling slowed a test-mode reset path of the register
+       port by 14.1 and 11.3 ps)
    * - F7
      - The ECO's repair of hold only where the slack is under 5 ps, and only
        to 5 ps, leaves new short paths at +5 to +9 ps.
      - minor
      - New paths are repaired to the flow's 10 ps, and an own goal holds every
        mode's worst hold at +9 ps or more.
-     - the hold goals of both ECO configurations
+     - the hold goals of both ECO configurations (r27: +9.905 and +9.890 ps
+       at FF in every mode)
    * - F8
      - The purpose overclaimed: a frame dropped upstream while
        ``s_axis_tready`` is low never reaches the block, and input minus
