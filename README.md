@@ -242,7 +242,7 @@ needed for the tests. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
 * `make ci` is the test command (`.ci/run` calls it; 21 minutes on a clean
-  clone of a703611 with an empty HOME and a bare environment, about 4 of them
+  clone of a703611 with an empty HOME and a bare environment, about 3 of them
   for the two ECO configurations' design and bench, which take CI past its
   aim of 20 minutes and are kept because they are the only landing check of
   the patched testbench): the model's self-checks, the macro wrapper test, `signoff run
