@@ -1326,5 +1326,5 @@ check-frame-count-bad: $(FRAMES_SOURCE)/patched
 frames-picture: $(FRAMES_RESULTS)/final.def
 	@mkdir -p $(FRAMES)/pictures
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(FRAMES_RESULTS)/final.def --start-def $(HANDOFF_RESULTS)/final.def \
-	  $(addprefix --lef ,$(CHECK_LEFS)) --title 'frame-counter ECO, $(GRADE) MHz, $(PICTURE_TITLE)' \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz ECO, $(PICTURE_TITLE)' \
 	  --out $(FRAMES)/pictures/eco_small.png
