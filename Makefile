@@ -1128,14 +1128,27 @@ $(FRAMES_CHANGES) &: $(STAMPS)/frames_changes.hash
 	  --tcl $(FRAMES_RESULTS)/changes.tcl --chains-out $(FRAMES_RESULTS)/scan_chains.tsv \
 	  --summary $(FRAMES_RESULTS)/changes.json | tee $(LOGS)/frames_changes.log
 
-$(STAMPS)/frames_eco.hash: $(FRAMES_CHANGES) $(HANDOFF_RESULTS)/final.odb FORCE
-	$(call stamp,$(FRAMES_RESULTS)/changes.tcl $(HANDOFF_RESULTS)/final.odb $(LATE_SCRIPTS) $(LAYOUT_ECO_PROCS) eco/frame_counters.tcl flow/finish_steps.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+# The start nets of the hand-off database's worst scan shift paths, which the ECO's new wires keep
+# away from
+FRAMES_GUARDED := $(FRAMES_RESULTS)/guarded_nets.tcl
+
+$(STAMPS)/frames_guarded.hash: $(HANDOFF_RESULTS)/final.odb FORCE
+	$(call stamp,$(HANDOFF_RESULTS)/final.odb $(LATE_SCRIPTS) eco/shift_paths.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
+
+$(FRAMES_GUARDED): $(STAMPS)/frames_guarded.hash
+	@mkdir -p $(FRAMES_RESULTS) $(FRAMES_REPORTS)
+	$(call run,frames_guarded,FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_SDC=$(MODE_SDC)/shift.sdc \
+	  FLOW_REPORTS=$(FRAMES_REPORTS)/guarded FLOW_SCRIPTS=flow ECO_GUARDED_NETS=$@ $(LAYOUT) eco/shift_paths.tcl)
+	@tail -1 $(LOGS)/frames_guarded.log
+
+$(STAMPS)/frames_eco.hash: $(FRAMES_CHANGES) $(FRAMES_GUARDED) $(HANDOFF_RESULTS)/final.odb FORCE
+	$(call stamp,$(FRAMES_RESULTS)/changes.tcl $(FRAMES_GUARDED) $(HANDOFF_RESULTS)/final.odb $(LATE_SCRIPTS) $(LAYOUT_ECO_PROCS) eco/frame_counters.tcl flow/finish_steps.tcl $(SDC_FILES),$(LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(LEFS))
 
 $(FRAMES_FILES) &: $(STAMPS)/frames_eco.hash
 	@mkdir -p $(FRAMES_REPORTS)
 	$(call run,frames_eco,FLOW_DB_IN=$(HANDOFF_RESULTS)/final.odb FLOW_RESULTS=$(FRAMES_RESULTS) \
 	  FLOW_REPORTS=$(FRAMES_REPORTS)/eco FLOW_SCRIPTS=flow FLOW_ECO_PROCS=$(LAYOUT_ECO_PROCS) \
-	  ECO_CHANGES=$(FRAMES_RESULTS)/changes.tcl $(LAYOUT) eco/frame_counters.tcl)
+	  ECO_CHANGES=$(FRAMES_RESULTS)/changes.tcl ECO_GUARDED_NETS=$(FRAMES_GUARDED) $(LAYOUT) eco/frame_counters.tcl)
 
 $(STAMPS)/frames_gds.hash: $(FRAMES_RESULTS)/final.def FORCE
 	$(call stamp,$< flow/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LEFS),$(KLAYOUT_PYTHON))

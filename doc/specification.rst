@@ -1061,6 +1061,25 @@ straps):
    start register that falls under 10 ps of hold has its data net opened to
    repair. The rows are then filled again.
 
+Before the ECO, ``eco/shift_paths.tcl`` times the hand-off database in scan
+shift and lists the nets of every path within 30 ps of the worst shift slack.
+Those paths run from ``lite_rst_n`` through the register file's reset tree to
+a ready or valid output of the register port, in the channel where the
+counters are placed. In run r27 the ECO slowed the worst of them by 11 to 14 ps
+without adding a pin to them, through the coupling of new wires on the tracks
+beside them and, in the 1.25 GHz grade, because the router ripped up two of
+their nets near new cells and routed them again. The ECO therefore guards
+these nets:
+
+* Their wiring is held fixed during the ECO, so the router leaves it as it is.
+* The fillers under their M2 wires (with two tracks of margin) and within
+  0.5 um of their cells stay in place, so that no new cell is put where its
+  pins would need their tracks.
+* After each detailed route, a new or rerouted wire that runs within two
+  tracks of a guarded net on the same layer, for 0.5 um or more, is routed
+  again with its old place on that stretch blocked. This repeats until no such
+  wire is left, and the blockages are removed before the rows are filled.
+
 A tap buffer isolates every start net that gains new loads, so that no start
 path sees more than one pin and a short stub.
 

@@ -11,9 +11,138 @@ set results $::env(FLOW_RESULTS)
 set_propagated_clock [all_clocks]
 use_extraction_rules $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 source $::env(ECO_CHANGES)
+source $::env(ECO_GUARDED_NETS)
 set summary [open $reports/eco.txt w]
 
-# Start state
+# Guarded nets
+# The worst scan shift paths run through the register file's channel, where the new counters are
+# placed, and a new wire on a track beside one of their nets slowed it by up to 14 ps by coupling.
+# Their wiring is held fixed, new cells keep off them, and a new wire within two tracks of one is
+# routed again with its old place on that stretch blocked, until none is left there. The routing
+# blockages go once the ECO is routed.
+proc wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $segments
+}
+
+proc in_guard_box {box boxes} {
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stretches of other nets' wires beside a guarded net's wire on the same layer, each as
+# {net layer x0 y0 x1 y1 segment}, the stretch clipped to the length that the two wires share. A
+# wire that lay there in the start design stands in the start list, by its segment, and is left out.
+proc wires_beside_guarded {tracks min_length start} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set guarded {}
+  set areas {}
+  set widest 0
+  foreach name $::eco_guarded_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "guarded net $name is not in the database, or has no wire"
+    }
+    foreach segment [wire_segments $net] {
+      set layer_name [lindex $segment 0]
+      dict lappend guarded $layer_name [lrange $segment 1 end]
+      set widest [expr {max($widest, ($tracks + 0.5) * [[$tech findLayer $layer_name] getPitch])}]
+    }
+  }
+  foreach name $::eco_guarded_nets {
+    set box [[[$block findNet $name] getWire] getBBox]
+    lappend areas [list [expr {[$box xMin] - $widest}] [expr {[$box yMin] - $widest}] \
+      [expr {[$box xMax] + $widest}] [expr {[$box yMax] + $widest}]]
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $name in $::eco_guarded_nets || ![in_guard_box [$wire getBBox] $areas]} {
+      continue
+    }
+    foreach segment [wire_segments $net] {
+      if {[dict exists $start "$name $segment"]} {
+        continue
+      }
+      lassign $segment layer_name ax0 ay0 ax1 ay1
+      if {![dict exists $guarded $layer_name]} {
+        continue
+      }
+      set reach [expr {($tracks + 0.5) * [[$tech findLayer $layer_name] getPitch]}]
+      set across [expr {$ax1 - $ax0 >= $ay1 - $ay0}]
+      foreach box [dict get $guarded $layer_name] {
+        lassign $box gx0 gy0 gx1 gy1
+        if {$across != ($gx1 - $gx0 >= $gy1 - $gy0)} {
+          continue
+        }
+        if {$across} {
+          set distance [expr {abs($ay0 + $ay1 - $gy0 - $gy1) / 2.0}]
+          set low [expr {max($ax0, $gx0)}]
+          set high [expr {min($ax1, $gx1)}]
+          set stretch [list $low $ay0 $high $ay1]
+        } else {
+          set distance [expr {abs($ax0 + $ax1 - $gx0 - $gx1) / 2.0}]
+          set low [expr {max($ay0, $gy0)}]
+          set high [expr {min($ay1, $gy1)}]
+          set stretch [list $ax0 $low $ax1 $high]
+        }
+        if {$distance < $reach && $high - $low >= $min_length} {
+          lappend found [list $name $layer_name {*}$stretch $segment]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc keep_off_guarded_nets {label summary drc_report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set min_length [expr {[$block getDbUnitsPerMicron] / 2}]
+  for {set round 1} {$round <= 6} {incr round} {
+    set found [wires_beside_guarded 2 $min_length $::guard_start_neighbours]
+    set nets [lsort -unique [lmap entry $found { lindex $entry 0 }]]
+    puts $summary "guard_${label}_round_${round}_nets [llength $nets] stretches [llength $found]"
+    if {[llength $found] == 0} {
+      return
+    }
+    foreach entry $found {
+      lassign $entry - layer_name x0 y0 x1 y1
+      lappend ::guard_blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+    }
+    foreach name $nets {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  puts $summary "guard_${label}_left [llength [wires_beside_guarded 2 $min_length $::guard_start_neighbours]]"
+}
+
+# Start state. The wires that lay beside the guarded nets in the start design may stay there.
+set guard_start_neighbours {}
+foreach entry [wires_beside_guarded 2 [expr {[$block getDbUnitsPerMicron] / 2}] {}] {
+  dict set guard_start_neighbours "[lindex $entry 0] [lindex $entry end]" 1
+}
+puts $summary "guarded_nets [llength $::eco_guarded_nets] start_wires_beside_them [dict size $guard_start_neighbours]"
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -31,8 +160,39 @@ run_and_undo {
 puts $summary [format "setup_wns_ps_before %.1f" $setup_before]
 puts $summary [format "hold_wns_ps_before %.1f" $hold_before]
 
-# The fillers give way to the new cells and come back once they are placed
-remove_fillers
+# Guard boxes: the rows under the guarded nets' M2 wires, with a margin of two M2 tracks, and
+# 0.5 um on each side of their cells. Their wiring is held fixed through the ECO, so a new cell
+# under one of their wires, or beside one of their cells, could find no free track for its pins.
+set guard_boxes {}
+set margin [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+foreach name $::eco_guarded_nets {
+  set net [$block findNet $name]
+  foreach segment [wire_segments $net] {
+    lassign $segment layer_name x0 y0 x1 y1
+    if {$layer_name eq "M2"} {
+      lappend guard_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend guard_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] + 1}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] - 1}]]
+  }
+}
+
+# The fillers give way to the new cells and come back once they are placed, but those in the guard
+# boxes stay, locked with the start cells, so that no new cell goes there
+set kept_fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    if {[in_guard_box [$inst getBBox] $guard_boxes]} {
+      incr kept_fillers
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+puts $summary "guard_boxes [llength $guard_boxes] fillers_kept $kept_fillers"
 global_route -start_incremental
 
 # New nets and cells
@@ -76,6 +236,15 @@ foreach entry $::eco_connect {
 }
 global_connect
 
+# The router rips up and routes again a start net that a new wire crowds, as it did to two guarded
+# nets of the 1.25 GHz grade. It leaves a net with fixed wiring as it is.
+set guard_wire_types {}
+foreach name $::eco_guarded_nets {
+  set net [$block findNet $name]
+  dict set guard_wire_types $name [$net getWireType]
+  $net setWireType FIXED
+}
+
 # Placement of the new cells alone
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -91,6 +260,11 @@ foreach inst $new_cells {
   set displacement [expr {max($displacement, $distance)}]
 }
 puts $summary [format "new_cell_displacement_um_max %.1f" $displacement]
+set in_guard 0
+foreach inst $new_cells {
+  incr in_guard [in_guard_box [$inst getBBox] $guard_boxes]
+}
+puts $summary "new_cells_in_guard_boxes $in_guard"
 
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -129,6 +303,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Detailed routing of what has no wires
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# New wires kept off the guarded nets
+set guard_blockages {}
+set start_obstructions [llength [$block getObstructions]]
+keep_off_guarded_nets route $summary $reports/eco_route_drc.rpt
 
 # The own goal holds every mode's worst setup slack within 2 ps of the start design's, so the new
 # paths are repaired to the start design's worst setup slack, not to 0
@@ -175,6 +354,20 @@ if {[llength $looped] > 0} {
     }
   }
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
+
+# The repair rounds routed buffers and start nets anew, so the guarded nets are looked at again
+# before their blockages go
+keep_off_guarded_nets repair $summary $reports/eco_route_drc.rpt
+puts $summary "guard_blockages [llength $guard_blockages]"
+foreach blockage $guard_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+dict for {name type} $guard_wire_types {
+  [$block findNet $name] setWireType $type
+}
+if {[llength [$block getObstructions]] != $start_obstructions} {
+  error "the guard blockages were not all removed"
 }
 
 # Fill
