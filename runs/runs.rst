@@ -370,3 +370,15 @@ Table of runs
      - 0
      - 0
      - r27_release_2_1.rst
+   * - r28
+     - efe8545 and the working tree before it, both grades
+     - frame-counter ECO with the guarded shift paths, routed and signed off
+       in part (parasitics, slack, frozen, routing, goals)
+     - ECO 50,040; 50,178
+     - not measured
+     - ECO +31.3; +17.0 (shift +1,545.4; +1,540.5)
+     - 0
+     - ECO +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r28_frames_shift_guard.rst
