@@ -48,13 +48,19 @@ the 1.25 GHz grade's configuration is run with ``--release`` as well.
      - r24
      - 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks;
        every own check of both grades passes
-   * - 2.1 (not signed off)
+   * - 2.1 (first run, not signed off)
      - 0e1e339
      - r27
      - releases 1.2 and 2.0 as in r24; both ECO configurations SIGNOFF FAIL
        on the shift-mode setup goal (1.532 and 1.524 ns against at least
        1.544 and 1.533 ns); every own check of both ECO databases passes;
        ``--release`` not run
+   * - 2.1
+     - c95022c
+     - r29
+     - releases 1.2 and 2.0 as in r24; both ECO configurations SIGNOFF PASS,
+       29 checks, and ``--release`` SIGNOFF PASS, 30 checks each; every own check of both ECO
+       databases passes
 
 Table of runs
 -------------
@@ -382,3 +388,15 @@ Table of runs
      - 0
      - 0
      - r28_frames_shift_guard.rst
+   * - r29
+     - c95022c (clean checkout)
+     - make signoff of both grades and both ECO databases, release runs of
+       the ECO configurations
+     - 49,732; 49,720; ECO 50,040; 50,178
+     - 9,571; 9,621; ECO 9,631; 9,686 (placed)
+     - +31.3; +16.2; ECO +31.3; +17.0
+     - 0
+     - +9.9 ps; +9.7 ps; ECO +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r29_release_2_1.rst

@@ -43,7 +43,7 @@ gyulor_pdm-frames,bench_pixels_per_kcycle,2000
 gyulor_pdm-frames,bench_workload_end_ns,35475
 gyulor_pdm-frames,bench_workload_first_output_ns,5657
 gyulor_pdm-frames,bench_workload_start_ns,30
-gyulor_pdm-frames,cell_area_um2,9630.24
+gyulor_pdm-frames,cell_area_um2,9631.08
 gyulor_pdm-frames,core_area_um2,64556.4
 gyulor_pdm-frames,die_area_um2,67122.5
 gyulor_pdm-frames,excepted_endpoints,16
@@ -51,11 +51,11 @@ gyulor_pdm-frames,exceptions,12
 gyulor_pdm-frames,hold_slack_ns,0.009905
 gyulor_pdm-frames,max_delays_ns,2.727
 gyulor_pdm-frames,period_ns,0.909
-gyulor_pdm-frames,power_mw,70.4024
+gyulor_pdm-frames,power_mw,70.4082
 gyulor_pdm-frames,setup_slack_ns,0.031266
 gyulor_pdm-frames,synth_cells,50040
 gyulor_pdm-frames,timed_endpoints,84912
-gyulor_pdm-frames,wire_length_um,576642
+gyulor_pdm-frames,wire_length_um,576683
 gyulor_pdm_1250,bench_cycles,39117
 gyulor_pdm_1250,bench_latency_cycles,6184
 gyulor_pdm_1250,bench_pixels_per_kcycle,2000
@@ -81,7 +81,7 @@ gyulor_pdm_1250-frames,bench_pixels_per_kcycle,2000
 gyulor_pdm_1250-frames,bench_workload_end_ns,31187
 gyulor_pdm_1250-frames,bench_workload_first_output_ns,4973
 gyulor_pdm_1250-frames,bench_workload_start_ns,26
-gyulor_pdm_1250-frames,cell_area_um2,9683.34
+gyulor_pdm_1250-frames,cell_area_um2,9686.02
 gyulor_pdm_1250-frames,core_area_um2,64556.4
 gyulor_pdm_1250-frames,die_area_um2,67122.5
 gyulor_pdm_1250-frames,excepted_endpoints,16
@@ -89,8 +89,8 @@ gyulor_pdm_1250-frames,exceptions,12
 gyulor_pdm_1250-frames,hold_slack_ns,0.00989
 gyulor_pdm_1250-frames,max_delays_ns,2.4
 gyulor_pdm_1250-frames,period_ns,0.8
-gyulor_pdm_1250-frames,power_mw,80.9604
-gyulor_pdm_1250-frames,setup_slack_ns,0.015825
+gyulor_pdm_1250-frames,power_mw,80.9745
+gyulor_pdm_1250-frames,setup_slack_ns,0.017019
 gyulor_pdm_1250-frames,synth_cells,50178
 gyulor_pdm_1250-frames,timed_endpoints,84912
-gyulor_pdm_1250-frames,wire_length_um,594170
+gyulor_pdm_1250-frames,wire_length_um,600368
