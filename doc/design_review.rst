@@ -402,19 +402,22 @@ the patched testbench are those of ``design_frames.json``.
      - The output event never reads ``m_axis_tready``. Every start cell stays
        locked and marked do-not-touch through the ECO's placement and
        repair, and start nets gain buffers only where a rerouted clock net
-       moved a start register's hold under the flow's margin.
+       moved a start register's hold under the flow's margin. The nets of the
+       worst scan shift paths keep their wiring, and the ECO's cells and wires
+       keep off them.
      - the sign-off's ``slack`` and ``frozen`` checks and the setup goals of
-       both ECO configurations (r27: no start cell moved, functional setup
-       within 0.4 ps of release 2.0's; the shift-mode goal is open, since the
-       new wires' coupling slowed a test-mode reset path of the register
-       port by 14.1 and 11.3 ps)
+       both ECO configurations (r29: no start cell moved, functional setup
+       within 0.001 ps of release 2.0's at 1.1 GHz and 0.8 ps better at
+       1.25 GHz, shift setup 0.9 ps worse and 5.3 ps better; in r27 the new
+       wires' coupling had slowed a test-mode reset path of the register port
+       by 14.1 and 11.3 ps)
    * - F7
      - The ECO's repair of hold only where the slack is under 5 ps, and only
        to 5 ps, leaves new short paths at +5 to +9 ps.
      - minor
      - New paths are repaired to the flow's 10 ps, and an own goal holds every
        mode's worst hold at +9 ps or more.
-     - the hold goals of both ECO configurations (r27: +9.905 and +9.890 ps
+     - the hold goals of both ECO configurations (r29: +9.905 and +9.890 ps
        at FF in every mode)
    * - F8
      - The purpose overclaimed: a frame dropped upstream while

@@ -27,10 +27,10 @@ interface, and `runs/r17_supply.png` shows the base and hot-spot straps of
 the upper leg. `runs/r22_placement_1250.png` is the 1.25 GHz grade's
 placement by unit, which keeps the same regions, macros and pins.
 
-<img src="runs/r27_eco_1100.png" alt="frame-counter ECO, 1.1 GHz grade" width="200"> <img src="runs/r27_eco_1250.png" alt="frame-counter ECO, 1.25 GHz grade" width="200">
+<img src="runs/r29_eco_1100.png" alt="frame-counter ECO, 1.1 GHz grade" width="200"> <img src="runs/r29_eco_1250.png" alt="frame-counter ECO, 1.25 GHz grade" width="200">
 
-The release 2.1 ECO layouts of the 1.1 GHz and the 1.25 GHz grade (run r27,
-commit 0e1e339), with the cells that the ECO added in red: the counters and
+The release 2.1 ECO layouts of the 1.1 GHz and the 1.25 GHz grade (run r29,
+commit c95022c), with the cells that the ECO added in red: the counters and
 the register file's changes in the channel beside the register file, the
 input event at the notch's inner edge, the output head state near the output
 FIFO, and the taps, leaf buffers and scan buffers beside the start nets that
@@ -44,19 +44,23 @@ they serve.
 | 1.1 | ddfc230 | r15 | SIGNOFF PASS, 30 checks | straps that move no wire and keep off the critical nets |
 | 1.2 | d814d19 | r17 | SIGNOFF PASS, 30 checks | power and drop over the stream that the virus sustains, the view SPEF from the sign-off's extraction, the SDC read back and the hand-off netlist proven as own checks, pictures by unit |
 | 2.0 | af02818 | r24 | 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks; every own check of both grades passes | the 1.25 GHz grade beside the unchanged 1.1 GHz grade |
-| 2.1 (not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; every own check of both ECO databases passes; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
+| 2.1 (first run, not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
+| 2.1 | c95022c | r29 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, 30 checks each; every own check of both ECO databases passes | the ECO keeps its new wires and cells off the worst scan shift paths |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
 checkout: on the hand-off configuration `signoff/gyulor_pdm_eco.toml` of the
-1.1 GHz grade, and from release 2.0 also on `signoff/gyulor_pdm_1250.toml`.
+1.1 GHz grade, from release 2.0 also on `signoff/gyulor_pdm_1250.toml`, and
+for release 2.1 on the two ECO configurations `signoff/gyulor_pdm_frames.toml`
+and `signoff/gyulor_pdm_1250_frames.toml`.
 Release 2.0 was first run at 8a7c685 (r22), where the 1.25 GHz grade's own
 read-back of its view SDC missed by 0.7 ps. The grade's views now hold an SDC
 for each mode and corner (r23), and r24 repeated the release at af02818 with
-the same layouts and figures. Commits after af02818 change documents,
-records, the tests that CI adds (the one-cycle reset bench) and the macro
-figure of the grade's own power measurement, none of which changes a build
-or a sign-off input.
+the same layouts and figures. Release 2.1 was first run at 0e1e339 (r27),
+where both ECO configurations missed their shift-mode setup goal, and again
+at c95022c (r29) with the ECO's guarded shift paths (r28). Commits after
+c95022c change documents, records and the recorded figures of the two ECO
+configurations that r29 renewed, none of which changes a build input.
 
 ## Targets
 
@@ -92,34 +96,36 @@ strap ECO, and its final layout is its hand-off database
 
 ## Release 2.1: frame counters
 
-Release 2.1 (run r27, commit 0e1e339, a clean checkout) is **not signed
-off**. `make signoff` rebuilt releases 1.2 and 2.0 byte for byte with their
-verdicts and recorded figures, and ran the frame-counter ECO of each grade on
-its hand-off database (`eco/`, `signoff/gyulor_pdm_frames.toml` and
-`signoff/gyulor_pdm_1250_frames.toml`). Every sign-off check of both ECO
-configurations passes, and every own check of both ECO databases passes, the
-two-step proof of the ECO netlist against the patched RTL and the LEF
-abstract's equality with release 2.0's among them. Each configuration fails
-one of its own goals, worst shift-mode setup within 2 ps of release 2.0's: the
-test-mode path from `lite_rst_n` through the register file's reset tree to
-the register port's outputs (4 ns in, 4 ns out) lost 14.1 ps (1.1 GHz) and
-11.3 ps (1.25 GHz) to the coupling of the ECO's new wires, and keeps over
-1.5 ns of slack. The goal stands in `signoff/pending` with two attempts made
-(r25, r27), and `signoff run --release` was not run on the ECO
-configurations, since it fails on any open item. The next fix to try is a
-shift-mode look inside the ECO that opens the start nets of the test-mode
-port paths that lost slack to repair, as it does for hold (r27 record).
+**Release 2.1 (run r29, commit c95022c, a clean checkout) is signed off on
+both grades.** `make signoff` rebuilt releases 1.2 and 2.0 byte for byte with
+their verdicts and recorded figures, and ran the frame-counter ECO of each
+grade on its hand-off database (`eco/`, `signoff/gyulor_pdm_frames.toml` and
+`signoff/gyulor_pdm_1250_frames.toml`). Both ECO configurations gave SIGNOFF
+PASS with 29 checks, and `signoff run --release` gave SIGNOFF PASS with 30 checks on each, with nothing open. Every own
+check of both ECO databases passes, the two-step proof of the ECO netlist
+against the patched RTL and the LEF abstract's equality with release 2.0's
+among them.
 
-| figure (sign-off, run r27) | limit or goal | 1.1 GHz ECO | 1.1 GHz release 2.0 | 1.25 GHz ECO | 1.25 GHz release 2.0 |
+The first release run (r27) missed the ECO's goal of worst shift-mode setup
+within 2 ps of release 2.0's in both grades. The test-mode path from
+`lite_rst_n` through the register file's reset tree to the register port's
+outputs runs through the channel where the counters go, and the ECO's new
+wires beside it, and in the 1.25 GHz grade the router's rerouting of two of
+its nets, slowed it by 14.1 and 11.3 ps. The ECO now guards the nets of the
+worst shift paths: their wiring is held fixed, fillers keep new cells off
+them, and any wire that the ECO puts beside them is routed again elsewhere
+(r28, specification section "ECO script").
+
+| figure (sign-off, run r29) | limit or goal | 1.1 GHz ECO | 1.1 GHz release 2.0 | 1.25 GHz ECO | 1.25 GHz release 2.0 |
 |---|---|---|---|---|---|
-| setup func and mbist, SS | not negative; goal within 2 ps of release 2.0 | +31.266 ps | +31.265 ps | +15.825 ps | +16.231 ps |
-| setup shift, SS | the same | +1,532.2 ps (goal missed) | +1,546.3 ps | +1,523.9 ps (goal missed) | +1,535.2 ps |
+| setup func and mbist, SS | not negative; goal within 2 ps of release 2.0 | +31.266 ps | +31.265 ps | +17.019 ps | +16.231 ps |
+| setup shift, SS | the same | +1,545.4 ps | +1,546.3 ps | +1,540.5 ps | +1,535.2 ps |
 | hold, every mode, FF | goal at least +9 ps | +9.905 ps | +9.905 ps | +9.890 ps | +9.659 ps |
-| cells added, removed, moved, resized | no start cell moved or removed | 481, 0, 0, 0 | | 504, 0, 0, 0 | |
-| nets rerouted | recorded | 748 | | 1,148 | |
-| power over the sustained stream | (for the drop) | 70.40 mW | 70.23 mW | 80.96 mW | 80.73 mW |
+| cells added, removed, moved, resized | no start cell moved or removed | 492, 0, 0, 0 | | 534, 0, 0, 0 | |
+| nets rerouted | recorded | 762 | | 1,221 | |
+| power over the sustained stream | (for the drop) | 70.41 mW | 70.23 mW | 80.97 mW | 80.73 mW |
 | worst static drop | 2.4% at the workload's power | 2.28% (15.9 mV) | 2.28% (15.9 mV) | 1.96% (13.7 mV) | 1.95% (13.7 mV) |
-| clock skew | 80 ps | 35.8 ps | 23.5 ps | 27.5 ps | 27.5 ps |
+| clock skew | 80 ps | 35.7 ps | 23.5 ps | 31.0 ps | 27.5 ps |
 | scan chains | balanced | 872 to 877 flops, `lite_clk` 144 | 872 to 873, 143 | 872 to 877, 144 | 872 to 873, 143 |
 | synthesized cells | about 50,000 | 50,040 | 49,732 | 50,178 | 49,720 |
 
@@ -129,9 +135,10 @@ testbench patches (the patch mends the bench's race at 800 ps, so the ECO
 configurations run every test at their grade's own period), the tests of the
 new function in the twelve runs and the counters' unit testbench, coverage and
 mutants on the patched design, the ECO script for both grades, the views and
-the integration notes (which list the Liberty arcs that moved), and the
-review rows F1 to F9. Open: the shift-mode setup goal of both ECO
-configurations, and with it the `--release` runs.
+the integration notes (which list the Liberty arcs that moved), the review
+rows F1 to F9, and the sign-off of both ECO configurations. Not run again on
+the r29 databases: the bad cases of the ECO databases' own checks, which ran
+on the r27 databases (r27 record).
 
 ## Status of release 2.0
 
