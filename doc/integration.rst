@@ -499,9 +499,10 @@ Timing model. The new logic reads the stream ports' handshakes and the
 register port's decode and reset, and the ECO reroutes the clock nets that
 feed its new leaf buffers, so the Liberty arcs of those ports move. The
 table gives the largest change of each port group against release 2.0's
-model at SS, from ``scripts/compare_liberty.py`` on the views of run r27.
-Arcs not named moved by less than 0.5 ps. Where the tables changed their
-index points, the change is given as "new table".
+model at SS, from ``scripts/compare_liberty.py`` on the views of run r29
+(every arc kind of the group, the largest difference over its table). Arcs
+not named moved by less than 0.5 ps. Where a table changed its index points,
+it is counted as a new table and left out of the largest change.
 
 .. list-table::
    :header-rows: 1
@@ -511,40 +512,58 @@ index points, the change is given as "new table".
      - 1.25 GHz grade
      - cause
    * - ``s_axil_araddr``, ``s_axil_arvalid`` setup
-     - up to +194 ps
-     - up to +131 ps
+     - up to +194.6 ps
+     - up to +110.9 ps
      - the address now also selects ``FRAME_COUNT`` ahead of the read data
        register
+   * - ``s_axil_araddr``, ``s_axil_arvalid`` hold
+     - up to 96.6 ps
+     - up to 84.5 ps
+     - the same paths, whose shortest branch changed
    * - ``s_axil_rdata``, ``s_axil_rresp`` clock to output
-     - new tables, up to 5 ps where comparable
-     - new tables, up to 7 ps where comparable
+     - 7 new tables, up to 11.9 ps elsewhere
+     - 4 new tables, up to 36.5 ps elsewhere
      - the read data and response registers' clock leaves were rerouted
    * - other ``s_axil_*`` and ``lite_rst_n`` arcs
-     - up to 18 ps (``s_axil_rvalid``), most under 7 ps
-     - up to 14 ps (``s_axil_wready``), most under 4 ps
+     - up to 10.8 ps (``s_axil_awready``), half of them 5 ps or less
+     - up to 11.0 ps (``s_axil_wdata[9]`` setup), half 3 ps or less, and new
+       tables for ``s_axil_bresp[0]`` and ``s_axil_rvalid``
      - the ``lite_clk`` branch that feeds the new clear register's leaf was
        rerouted
    * - ``s_axis_tuser`` setup
-     - +187 ps
-     - +89 ps
+     - +195.0 ps
+     - +80.9 ps
      - a new path to the input event register
    * - other stream arcs (``s_axis_tvalid``, ``s_axis_tready``,
        ``s_axis_tlast``, ``m_axis_*``)
-     - up to 26 ps (``m_axis_tuser``), the others under 8 ps
-     - under 9 ps, and new tables for ``s_axis_tready`` and 12 bits of
-       ``m_axis_tdata``
+     - up to 23.5 ps (``m_axis_tdata[112]``), the others under 10 ps, and a
+       new table for ``m_axis_tuser``
+     - under 9 ps, and new tables for ``s_axis_tready``,
+       ``m_axis_tdata[86]`` and ``m_axis_tdata[108]``
      - the taps of the event logic on these nets, and new wires beside the
        output head
    * - ``test_scan_in``, ``test_scan_out``
-     - up to 11 ps, new tables for the chains that gained flops
-     - up to 16 ps, new tables
-     - the new flops at the ends of the chains
+     - 12 new tables, up to 46.5 ps elsewhere (``test_scan_out[2]``)
+     - 10 new tables, up to 262.5 ps elsewhere (``test_scan_out[15]``, the
+       ``lite_clk`` chain)
+     - the new flops at the ends of the chains, placed away from the scan
+       outputs
+   * - ``core_clk`` insertion (clock tree path), ``test_mbist_*`` outputs
+     - up to 11.4 ps
+     - up to 11.7 ps
+     - the new clock leaf buffers
    * - ``lite_clk`` minimum period
      - 830 to 1,136 ps, against its 1,818 ps period
-     - 796 to 923 ps, against its 1,600 ps period
+     - 796 to 903 ps, against its 1,600 ps period
      - the new paths between the counters and the register file
 
+The scan arcs count only in shift, at 10 ns. The table of the first release
+run (r27) left out the address hold arcs, and gave smaller figures for the
+read data and scan outputs than the same comparison gives on r27's views
+(16 ps in that table for the 1.25 GHz grade's scan arcs, against 266.8 ps at
+``test_scan_out[15]``).
+
 The sign-off still meets every port budget of the specification with these
-arcs (run r27), so a chip that times the block with its SDC budgets sees no
+arcs (run r29), so a chip that times the block with its SDC budgets sees no
 new failure. A chip that times with the Liberty model must take the release
 2.1 model, above all for ``s_axis_tuser`` and the register port's address.
