@@ -248,11 +248,10 @@ four tools of the team and their versions), the ASAP7 platform under
 needed for the tests. `build/` may be a link to a cache folder; every result
 rebuilds from the committed files.
 
-* `make ci` is the test command (`.ci/run` calls it; 21 minutes on a clean
-  clone of a703611 with an empty HOME and a bare environment, about 3 of them
-  for the two ECO configurations' design and bench, which take CI past its
-  aim of 20 minutes and are kept because they are the only landing check of
-  the patched testbench): the model's self-checks, the macro wrapper test, `signoff run
+* `make ci` is the test command (`.ci/run` calls it; 19 minutes on a clean
+  clone of fdda2d0 with an empty HOME and a bare environment, about 3 of them
+  for the two ECO configurations' design and bench, which are the only
+  landing check of the patched testbench; on a703611 it took 21 minutes): the model's self-checks, the macro wrapper test, `signoff run
   --only lock,design,bench,coverage,mutants`, synthesis through global
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
