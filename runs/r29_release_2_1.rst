@@ -116,9 +116,17 @@ netlist against the patched RTL ended EQUIVALENT in both steps.
 The ECO's layouts are those of r28: the ECO stage is deterministic at eight
 threads, and the sign-off's figures equal r28's partial run.
 
-Not run
--------
+Bad cases
+---------
 
-The bad cases of the ECO databases' own checks (``make frames-checks-bad``)
-were not run again on these databases. They last ran on the r27 databases,
-which the same checks and bad inputs served.
+``make frames-checks-bad`` ran in the release checkout after the release
+runs, on both ECO databases (4 minutes each). Every bad case was rejected:
+the cut scan chain, the reset outputs with ``s_axil_rvalid`` left without
+reset, BIST with unseen and with stuck faults, the overfull floorplan and
+layout, the SLVT-heavy netlist, the slow clock tree, the SDC without an input
+delay, the late workload, the two-level netlist, the ECO netlist with one
+gate changed and the abstract with one pin moved, and in the 1.25 GHz grade
+also the flow's extraction against the sign-off's.
+
+CI (``.ci/run``, bare environment, empty HOME) passed in 19 minutes on a
+clean clone of fdda2d0, the commit that recorded this run.

@@ -136,9 +136,9 @@ configurations run every test at their grade's own period), the tests of the
 new function in the twelve runs and the counters' unit testbench, coverage and
 mutants on the patched design, the ECO script for both grades, the views and
 the integration notes (which list the Liberty arcs that moved), the review
-rows F1 to F9, and the sign-off of both ECO configurations. Not run again on
-the r29 databases: the bad cases of the ECO databases' own checks, which ran
-on the r27 databases (r27 record).
+rows F1 to F9, and the sign-off of both ECO configurations. The bad cases of
+the ECO databases' own checks were all rejected on the r29 databases (`make
+frames-checks-bad`). Nothing of release 2.1 is open.
 
 ## Status of release 2.0
 
