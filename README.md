@@ -101,17 +101,17 @@ both grades.** `make signoff` rebuilt releases 1.2 and 2.0 byte for byte with
 their verdicts and recorded figures, and ran the frame-counter ECO of each
 grade on its hand-off database (`eco/`, `signoff/gyulor_pdm_frames.toml` and
 `signoff/gyulor_pdm_1250_frames.toml`). Both ECO configurations gave SIGNOFF
-PASS with 29 checks, and `signoff run --release` gave SIGNOFF PASS with 30 checks on each, with nothing open. Every own
-check of both ECO databases passes, the two-step proof of the ECO netlist
-against the patched RTL and the LEF abstract's equality with release 2.0's
-among them.
+PASS with 29 checks, and `signoff run --release` gave SIGNOFF PASS with 30
+checks on each, with nothing open. Every own check of both ECO databases
+passes, the two-step proof of the ECO netlist against the patched RTL and the
+LEF abstract's equality with release 2.0's among them.
 
 The first release run (r27) missed the ECO's goal of worst shift-mode setup
 within 2 ps of release 2.0's in both grades. The test-mode path from
 `lite_rst_n` through the register file's reset tree to the register port's
-outputs runs through the channel where the counters go, and the ECO's new
-wires beside it, and in the 1.25 GHz grade the router's rerouting of two of
-its nets, slowed it by 14.1 and 11.3 ps. The ECO now guards the nets of the
+outputs runs through the channel where the counters go. The ECO's new wires
+beside it, and in the 1.25 GHz grade the router's rerouting of two of its
+nets, slowed it by 14.1 and 11.3 ps. The ECO now guards the nets of the
 worst shift paths: their wiring is held fixed, fillers keep new cells off
 them, and any wire that the ECO puts beside them is routed again elsewhere
 (r28, specification section "ECO script").
