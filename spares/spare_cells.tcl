@@ -23,17 +23,23 @@ set guarded_registers {}
 # worst, each with 2 ps to spare.
 set ps_per_um {fast 0.25 slow 0.35}
 set register_reach {}
+set register_stub_reach {}
 foreach file $::env(SPARE_GUARDED) {
   source $file
   set rate [dict get $ps_per_um $::spare_corner]
   foreach {name delay slack} $::spare_register_slacks {
     if {$delay eq "min"} {
       set reach [expr {($slack - 11.0) / $rate}]
+      set stub_reach [expr {($slack - 10.0) / $rate}]
     } else {
       set reach [expr {($slack - [dict get $::spare_worst_slacks max]) / $rate}]
+      set stub_reach [expr {($slack - [dict get $::spare_worst_slacks max] + 1.0) / $rate}]
     }
     if {![dict exists $register_reach $name] || [dict get $register_reach $name] > $reach} {
       dict set register_reach $name $reach
+    }
+    if {![dict exists $register_stub_reach $name] || [dict get $register_stub_reach $name] > $stub_reach} {
+      dict set register_stub_reach $name $stub_reach
     }
   }
   foreach name $::spare_guarded_nets {
@@ -244,8 +250,8 @@ proc spares_in_violations {report with_leaves} {
 }
 
 # A spare whose pins the router could not reach goes to the next free site of its group's window,
-# and its nets are routed again, as is a leaf that the report names. Its old site stays taken. The cell is made anew there, with its
-# connections, so that no step keeps its old place.
+# and its nets are routed again, as is a leaf that the report names. Its old site stays taken, and
+# the cell is made anew at the new site with its connections.
 proc move_spares {names} {
   upvar group_rows group_rows spares spares site_width site_width row_height row_height window window
   set block [ord::get_db_block]
@@ -257,6 +263,17 @@ proc move_spares {names} {
     }
     set inst [$block findInst $name]
     regexp {^spare_g(\d+)_(\S+)$} $name -> group mnemonic
+    # A clock buffer stands beside its leaf, away from its group's window, so only its nets are
+    # routed again
+    if {$mnemonic eq "clock0"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+      continue
+    }
     lassign [dict get $spares $group point] - px py
     lassign [dict get $group_rows $group] rows clear_rows
     set master [$inst getMaster]
@@ -740,12 +757,12 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M3 -clock M4-M7
 global_route -start_incremental
 
-# The free site nearest a place for one cell, within 6 um, as nearest_free_site gives it. The rows
+# The free site nearest a place for one cell, within 12 um, as nearest_free_site gives it. The rows
 # and the cells in place there are read afresh, since the place can lie outside every group's window.
 proc single_site {px py master} {
   upvar guard_index_boxes guard_index_boxes row_height row_height site_width site_width
   set block [ord::get_db_block]
-  set window [expr {6 * [$block getDbUnitsPerMicron]}]
+  set window [expr {12 * [$block getDbUnitsPerMicron]}]
   set x0 [expr {$px - $window}]
   set y0 [expr {$py - $window}]
   set x1 [expr {$px + $window}]
@@ -956,12 +973,10 @@ dict for {name entry} $leaves {
 }
 puts $summary "clock_leaves [dict size $leaves] eligible $eligible"
 
-# Each group's flops join a leaf whose registers lie on no guarded path, a leaf a group. The
-# distance is that from the group's point to the leaf's nearest register or wire. The wire to a distant
-# group loads the whole leaf: in the first trial of the 1.25 GHz grade a group 120 um from its leaf
-# made the leaf's clock 11.3 ps later at FF. A leaf therefore serves a group only within the
-# distance that each of its registers allows. The leaves are given out at the least sum of squared
-# distances, which keeps the long connections few and short.
+# Each group's flops join a leaf whose registers lie on no guarded path, a leaf a group. A leaf's distance is that from the group's point to its nearest
+# register or wire. In the first trial of the 1.25 GHz grade a group 120 um from its leaf made the
+# leaf's clock 11.3 ps later at FF, so a leaf serves a group directly only within the distance that
+# each of its registers allows, and only within 3 um.
 # The router joins the flops to the leaf's fixed wire where it comes nearest, so a leaf's distance
 # is taken to its registers and to points along its wire, a micron apart
 set leaf_wires {}
@@ -1085,65 +1100,107 @@ proc assign_leaves {groups leaf_names cost} {
   return $result
 }
 
+# A group's flops join a leaf directly only where the leaf comes within 3 um of the group's point
+# and its registers allow that wire. Elsewhere they hang on a net of their own, driven by a clock
+# buffer, spare_g<group>_clock0, that stands where the leaf comes nearest the group and takes its
+# input from the leaf, so that the leaf sees one more input pin and a stub of a few microns and
+# the flops still follow the leaf's gate. A wire from a leaf to a distant group would make the
+# whole leaf later and move the block's timing model. Such a leaf is taken only where each of its
+# registers keeps the hold goal of 9 ps and the setup goal with 1 ps to spare for a load worth
+# 3 um of wire, and it costs more than a direct join.
+set direct_um 3.0
+set stub_um 3.0
+set leaf_stub_reach {}
+dict for {name entry} $leaves {
+  set reach 1e9
+  foreach register [lindex $entry 2] {
+    if {[dict exists $register_stub_reach $register]} {
+      set reach [expr {min($reach, [dict get $register_stub_reach $register])}]
+    }
+  }
+  dict set leaf_stub_reach $name $reach
+}
+
 set leaf_candidates {}
 set cost {}
-set leaf_names {}
-set stub_um 3.0
+set slots {}
 set buffer_price 2000.0
 dict for {group cells} $spares {
   lassign [dict get $cells point] - px py
-  # Every leaf off the guarded paths is a candidate. One beyond the distance that its registers
-  # allow costs more than any within it, so it is taken only where the leaves within reach run out,
-  # and the summary lists it.
-  #
-  # A leaf whose registers do not allow the group's wire can still serve it through a buffer beside
-  # the leaf, spare_g<group>_clock0, which loads the leaf with one input pin and a stub of about
-  # 3 um and drives the long wire to the flops. It costs more than a leaf within reach, so the
-  # flops join a leaf directly wherever one can take them.
-  dict set leaf_candidates $group [leaf_distances $px $py 1]
   set row {}
-  foreach entry [dict get $leaf_candidates $group] {
-    lassign $entry leaf distance - over
-    set stub_over [expr {max(0.0, $stub_um - [dict get $leaf_reach $leaf])}]
-    if {$over == 0} {
-      set price [expr {($distance / double($dbu)) ** 2}]
-    } elseif {$stub_over == 0} {
-      set price [expr {($distance / double($dbu)) ** 2 + $buffer_price}]
+  set options {}
+  foreach entry [leaf_distances $px $py 1] {
+    lassign $entry leaf distance place over
+    set um [expr {$distance / double($dbu)}]
+    if {$um <= $direct_um && $over == 0} {
+      dict set row $leaf [expr {$um ** 2}]
+      dict set options $leaf [list direct $leaf $distance $place]
+    } elseif {[dict get $leaf_stub_reach $leaf] >= $stub_um} {
+      dict set row $leaf [expr {$um ** 2 + $buffer_price}]
+      dict set options $leaf [list buffered $leaf $distance $place]
     } else {
-      set price [expr {1e6 + 1e3 * $stub_over ** 2 + ($distance / double($dbu)) ** 2}]
+      continue
     }
-    dict set row $leaf $price
-    lappend leaf_names $leaf
+    lappend slots $leaf
+  }
+  if {[dict size $row] == 0} {
+    error "group $group: no clock leaf can take its flops"
   }
   dict set cost $group $row
+  dict set leaf_candidates $group $options
 }
-set leaf_names [lsort -unique $leaf_names]
-if {[llength $leaf_names] < [dict size $spares]} {
-  error "[llength $leaf_names] clock leaves for [dict size $spares] groups"
+set slots [lsort -unique $slots]
+if {[llength $slots] < [dict size $spares]} {
+  error "[llength $slots] clock leaves and nets for [dict size $spares] groups"
 }
-set leaf_owner [assign_leaves [dict keys $spares] $leaf_names $cost]
-dict for {leaf group} $leaf_owner {
-  if {![dict exists [dict get $cost $group] $leaf]} {
-    error "group $group: no clock leaf is left that keeps its margin"
+set leaf_owner [assign_leaves [dict keys $spares] $slots $cost]
+dict for {slot group} $leaf_owner {
+  if {![dict exists [dict get $cost $group] $slot]} {
+    error "group $group: no clock leaf or net above one is left for its flops"
   }
 }
 set chosen {}
+set changed {}
 set leaf_distance_max 0.0
-dict for {leaf group} [lsort -stride 2 -index 1 -integer $leaf_owner] {
-  lassign [dict get $spares $group point] - px py
-  lassign [lsearch -inline -index 0 [dict get $leaf_candidates $group] $leaf] - distance place over
-  lassign [clock_source [$block findNet $leaf]] clock gate
-  set joined [expr {$over > 0 ? "buffered" : "direct"}]
-  dict set chosen $leaf [list $group $clock $gate [expr {$distance / double($dbu)}] $place $joined]
-  if {$over > 0 && $stub_um > [dict get $leaf_reach $leaf]} {
-    puts $summary [format "leaf_overreach group %d net %s over_um %.1f" $group $leaf [expr {$stub_um - [dict get $leaf_reach $leaf]}]]
-  }
+set joins {}
+dict for {slot group} [lsort -stride 2 -index 1 -integer $leaf_owner] {
+  lassign [dict get $leaf_candidates $group $slot] joined leaf distance place
+  set net_name [lindex [split $slot #] 0]
+  lassign [clock_source [$block findNet $net_name]] clock gate
+  dict set chosen $group [list $net_name $clock $gate [expr {$distance / double($dbu)}] $place $joined $leaf]
+  dict set changed $net_name 1
+  dict incr joins $joined
   set leaf_distance_max [expr {max($leaf_distance_max, $distance / double($dbu))}]
-  puts $summary [format "leaf group %d net %s clock %s gate %s distance_um %.1f allowed_um %.0f %s" $group $leaf \
-    $clock $gate [expr {$distance / double($dbu)}] [dict get $leaf_reach $leaf] $joined]
+  puts $summary [format "leaf group %d net %s leaf %s clock %s gate %s distance_um %.1f %s" $group $net_name $leaf \
+    $clock $gate [expr {$distance / double($dbu)}] $joined]
 }
-puts $summary [format "leaf_distance_um_max %.1f" $leaf_distance_max]
-set ::chosen_leaves $chosen
+puts $summary [format "leaf_distance_um_max %.1f joins %s" $leaf_distance_max $joins]
+set ::chosen_leaves $changed
+
+# Clock buffers of the buffered groups, placed now so that the blockages laid ahead of routing
+# leave them clear. A BUFx6f drives up to 90 um of wire to its two flops within the clock slew
+# limit, and its input adds about 1 fF to the leaf.
+set buffer_distance_max 0.0
+dict for {group entry} $chosen {
+  lassign $entry - - - - place joined
+  if {$joined ne "buffered"} {
+    continue
+  }
+  set master [$db findMaster BUFx6f_ASAP7_75t_$flavour]
+  lassign $place lx ly
+  set site [single_site $lx $ly $master]
+  if {$site eq ""} {
+    error "group $group: no free site for its clock buffer beside its leaf at $place"
+  }
+  lassign $site x y orient
+  set buffer [odb::dbInst_create $block $master spare_g${group}_clock0]
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus LOCKED
+  dict lappend taken $y [list $x [expr {$x + [$master getWidth]}]]
+  dict set spares $group clock0 $buffer
+  set buffer_distance_max [expr {max($buffer_distance_max, (abs($x - $lx) + abs($y - $ly)) / double($dbu))}]
+}
 
 # Ties. Each input but a flop's clock goes to one of the group's two low ties, at most 16 inputs
 # a tie, and the outputs stay open.
@@ -1151,7 +1208,7 @@ set tie_nets {}
 dict for {group cells} $spares {
   set inputs {}
   dict for {mnemonic inst} $cells {
-    if {$mnemonic eq "point" || [string match tie* $mnemonic]} {
+    if {$mnemonic in {point clock0} || [string match tie* $mnemonic]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -1193,7 +1250,7 @@ foreach net [$block getNets] {
 }
 # The leaves' start wires that lay beside guarded nets may stay there
 set ::guard_index [guard_index]
-set ::guard_candidates [lmap leaf [dict keys $chosen] { $block findNet $leaf }]
+set ::guard_candidates [lmap name [dict keys $changed] { $block findNet $name }]
 set guard_start_neighbours {}
 foreach entry [wires_beside_guarded 2 [expr {$dbu / 2}] {}] {
   dict set guard_start_neighbours "[lindex $entry 0] [lindex $entry end]" 1
@@ -1202,12 +1259,12 @@ puts $summary "start_wires_beside_guarded_nets [dict size $guard_start_neighbour
 
 # Guard blockages laid ahead of routing: two tracks each side of every guarded wire, on its own
 # layer, within each group's window and within the box from each group to its leaf's nearest
-# register, where the new wires run. They go once the new wires are routed, and the check after
+# register or to its clock buffer, where the new wires run. They go once the new wires are routed, and the check after
 # each route below then finds what still came beside a guarded net.
 set guard_areas {}
 set leaf_reach_box [expr {3 * $dbu}]
-dict for {leaf entry} $chosen {
-  lassign $entry group - - - place
+dict for {group entry} $chosen {
+  lassign $entry - - - - place
   lassign [dict get $spares $group point] - px py
   lappend guard_areas [list [expr {$px - $window}] [expr {$py - $window}] [expr {$px + $window}] [expr {$py + $window}]]
   lassign $place sx sy
@@ -1224,8 +1281,8 @@ foreach inst [$block getInsts] {
     lappend spare_insts $inst
   }
 }
-foreach inst [concat $spare_insts [concat {*}[lmap leaf [dict keys $chosen] {
-    lmap iterm [[$block findNet $leaf] getITerms] { $iterm getInst } }]]] {
+foreach inst [concat $spare_insts [concat {*}[lmap name [dict keys $changed] {
+    lmap iterm [[$block findNet $name] getITerms] { $iterm getInst } }]]] {
   set box [$inst getBBox]
   lappend reached [list [expr {[$box xMin] - $dbu / 5}] [expr {[$box yMin] - $dbu / 5}] \
     [expr {[$box xMax] + $dbu / 5}] [expr {[$box yMax] + $dbu / 5}]]
@@ -1272,29 +1329,15 @@ puts $summary "tie_wire_segments_by_layer $tie_layers"
 # A buffered group's flops hang on a net of their own, driven by its clock buffer beside the leaf.
 global_route -start_incremental
 set clock_nets {}
-set buffer_distance_max 0.0
-foreach leaf [dict keys $chosen] {
-  set net [$block findNet $leaf]
-  lassign [dict get $chosen $leaf] group - - - place joined
+dict for {group entry} $chosen {
+  lassign $entry net_name - - - place joined
+  set net [$block findNet $net_name]
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   if {$joined eq "direct"} {
     set flop_net $net
   } else {
-    set master [$db findMaster BUFx4_ASAP7_75t_$flavour]
-    lassign $place lx ly
-    set site [single_site $lx $ly $master]
-    if {$site eq ""} {
-      error "group $group: no free site for its clock buffer near its leaf $leaf"
-    }
-    lassign $site x y orient
-    set buffer [odb::dbInst_create $block $master spare_g${group}_clock0]
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus LOCKED
-    dict lappend taken $y [list $x [expr {$x + [$master getWidth]}]]
-    dict set spares $group clock0 $buffer
-    set buffer_distance_max [expr {max($buffer_distance_max, (abs($x - $lx) + abs($y - $ly)) / double($dbu))}]
+    set buffer [dict get $spares $group clock0]
     set flop_net [odb::dbNet_create $block spare_g${group}_clock]
     $flop_net setSigType CLOCK
     lappend clock_nets $flop_net
@@ -1318,7 +1361,7 @@ detailed_route -output_drc $reports/spares_route_drc.rpt -verbose 1
 mend_spare_violations leaves $reports/spares_route_drc.rpt $summary 1
 
 # New wires kept off the guarded nets. Only the new nets and the leaves can have moved.
-set ::guard_candidates [concat $tie_nets $clock_nets [lmap leaf [dict keys $chosen] { $block findNet $leaf }]]
+set ::guard_candidates [concat $tie_nets $clock_nets [lmap name [dict keys $changed] { $block findNet $name }]]
 keep_off_guarded_nets $summary $reports/spares_route_drc.rpt
 mend_spare_violations guard $reports/spares_route_drc.rpt $summary 1
 puts $summary "guard_blockages [llength $guard_blockages]"
@@ -1385,8 +1428,8 @@ dict for {name state} $start_cells {
 dict for {key count} $changes {
   puts $summary "[expr {[string match fillers* $key] ? $key : "cells_$key"}] $count"
 }
-puts $summary "start_nets_rerouted [dict size $chosen]"
-puts $summary "leaves_with_spares [dict size $chosen]"
+puts $summary "start_nets_rerouted [dict size $changed]"
+puts $summary "leaves_with_spares [dict size $changed] joins $joins"
 set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
