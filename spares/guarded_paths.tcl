@@ -146,6 +146,24 @@ foreach {delay window} $windows {
   }
 }
 
+# Registers that start or end a path at a port in the function, whose clock sets the block's timing
+# model at that port
+set port_registers {}
+if {$mode eq "func"} {
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set register [path_register $path_end end]
+    if {$register ne ""} {
+      dict set port_registers $register 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set register [path_register $path_end start]
+    if {$register ne ""} {
+      dict set port_registers $register 1
+    }
+  }
+}
+
 set channel [open $::env(SPARE_GUARDED) w]
 puts $channel "# Written by spares/guarded_paths.tcl for mode $mode at the $corner corner: [join $counts {; }]"
 foreach {variable names} [list nets $nets clock_nets $clock_nets registers $registers] {
@@ -155,6 +173,11 @@ foreach {variable names} [list nets $nets clock_nets $clock_nets registers $regi
   }
   puts $channel "}"
 }
+puts $channel "set ::spare_port_registers {"
+foreach name [lsort [dict keys $port_registers]] {
+  puts $channel "  [list $name]"
+}
+puts $channel "}"
 puts $channel "set ::spare_corner $corner"
 puts $channel "set ::spare_worst_slacks [list $worsts]"
 puts $channel "set ::spare_register_slacks {"
@@ -164,4 +187,5 @@ foreach key [lsort [dict keys $slacks]] {
 puts $channel "}"
 close $channel
 puts "guarded paths of $mode, $corner corner: [join $counts {; }]; [dict size $nets] nets, [dict size $clock_nets] clock nets,\
-  [dict size $registers] registers, [dict size $slacks] register slacks"
+  [dict size $registers] registers, [dict size $slacks] register slacks,\
+  [dict size $port_registers] port registers"

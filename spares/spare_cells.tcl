@@ -17,6 +17,7 @@ set summary [open $reports/spares.txt w]
 set guarded_nets {}
 set guarded_clock_nets {}
 set guarded_registers {}
+set port_registers {}
 # The distance of clock wire that each register allows, from its slacks. In the trials a group's
 # wire slowed its leaf by up to 0.23 ps a micron at FF, so 0.25 ps a micron is taken at FF and 0.35
 # at SS, and the register keeps the hold goal of 9 ps and the setup goal of 2 ps under the mode's
@@ -50,6 +51,9 @@ foreach file $::env(SPARE_GUARDED) {
   }
   foreach name $::spare_guarded_registers {
     dict set guarded_registers $name 1
+  }
+  foreach name $::spare_port_registers {
+    dict set port_registers $name 1
   }
 }
 set ::eco_guarded_nets [lsort [concat [dict keys $guarded_nets] [dict keys $guarded_clock_nets]]]
@@ -484,9 +488,9 @@ foreach {name box} $regions {
 
 # Each macro's pin channel, between the macro's west edge and the next macro or the core's edge to
 # its west, takes two points. The channels of a macro column run together from the south strip to
-# the line buffer strip, whose grid rows reach 30 um into them, so the column's points stand evenly
-# between 30 um from each end. With two macros a column, they are 36 um apart, and a place in the
-# channel is at most 18 um along it from a point.
+# the line buffer strip, whose edge rows stand at the column's two ends and serve the places near
+# them, so the column's points stand evenly between 30 um from each end. With two macros a column
+# they are 36 um apart, and a place in the channel is at most 18 um along it from a point.
 set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -876,12 +880,30 @@ foreach point $points {
       lappend offsets [list $d 0] [list -$d 0] [list 0 $d] [list 0 -$d]
     }
   }
-  set plan {}
-  foreach offset $offsets {
-    lassign $offset dx dy
-    set plan [plan_group [expr {$px + $dx}] [expr {$py + $dy}]]
-    if {[llength $plan] > 0} {
-      break
+  # Where the group does not fit at its point, every move is tried, and the one whose farthest cell
+  # stays nearest the point is taken
+  set plan [plan_group $px $py]
+  set dx 0
+  set dy 0
+  if {[llength $plan] == 0} {
+    set best_spread inf
+    foreach offset [lrange $offsets 1 end] {
+      lassign $offset ox oy
+      set trial [plan_group [expr {$px + $ox}] [expr {$py + $oy}]]
+      if {[llength $trial] == 0} {
+        continue
+      }
+      set spread 0
+      foreach site [lindex $trial 2] {
+        lassign $site - master x y
+        set spread [expr {max($spread, abs($x + [$master getWidth] / 2 - $px) + abs($y + $row_height / 2 - $py))}]
+      }
+      if {$spread < $best_spread} {
+        set best_spread $spread
+        set plan $trial
+        set dx $ox
+        set dy $oy
+      }
     }
   }
   if {[llength $plan] == 0} {
@@ -1121,6 +1143,24 @@ dict for {name entry} $leaves {
   dict set leaf_stub_reach $name $reach
 }
 
+# The block's timing model holds the clock of the registers at its ports and the whole lite_clk
+# tree, which is short and padded to balance the core tree. A load on such a leaf moved the
+# model's port arcs by up to 6 ps in a trial, so those leaves cost as much as some 30 um more wire
+# to another leaf. A buffered group farther than 95 um from its leaf costs more than any other,
+# since the buffer's wire then comes near the clock slew limit and its flops arrive late.
+set model_price 5000.0
+set far_um 95.0
+set model_leaves {}
+dict for {name entry} $leaves {
+  set in_model [expr {[lindex [clock_source [$block findNet $name]] 0] eq "lite_clk"}]
+  foreach register [lindex $entry 2] {
+    if {[dict exists $port_registers $register]} {
+      set in_model 1
+    }
+  }
+  dict set model_leaves $name $in_model
+}
+
 set leaf_candidates {}
 set cost {}
 set slots {}
@@ -1132,11 +1172,12 @@ dict for {group cells} $spares {
   foreach entry [leaf_distances $px $py 1] {
     lassign $entry leaf distance place over
     set um [expr {$distance / double($dbu)}]
+    set price [expr {([dict get $model_leaves $leaf] ? $model_price : 0.0) + ($um > $far_um ? 1e6 : 0.0)}]
     if {$um <= $direct_um && $over == 0} {
-      dict set row $leaf [expr {$um ** 2}]
+      dict set row $leaf [expr {$um ** 2 + $price}]
       dict set options $leaf [list direct $leaf $distance $place]
     } elseif {[dict get $leaf_stub_reach $leaf] >= $stub_um} {
-      dict set row $leaf [expr {$um ** 2 + $buffer_price}]
+      dict set row $leaf [expr {$um ** 2 + $buffer_price + $price}]
       dict set options $leaf [list buffered $leaf $distance $place]
     } else {
       continue
@@ -1170,6 +1211,9 @@ dict for {slot group} [lsort -stride 2 -index 1 -integer $leaf_owner] {
   dict set chosen $group [list $net_name $clock $gate [expr {$distance / double($dbu)}] $place $joined $leaf]
   dict set changed $net_name 1
   dict incr joins $joined
+  if {[dict get $model_leaves $leaf]} {
+    dict incr joins model_leaf
+  }
   set leaf_distance_max [expr {max($leaf_distance_max, $distance / double($dbu))}]
   puts $summary [format "leaf group %d net %s leaf %s clock %s gate %s distance_um %.1f %s" $group $net_name $leaf \
     $clock $gate [expr {$distance / double($dbu)}] $joined]
@@ -1178,7 +1222,7 @@ puts $summary [format "leaf_distance_um_max %.1f joins %s" $leaf_distance_max $j
 set ::chosen_leaves $changed
 
 # Clock buffers of the buffered groups, placed now so that the blockages laid ahead of routing
-# leave them clear. A BUFx6f drives up to 90 um of wire to its two flops within the clock slew
+# leave them clear. A BUFx6f drives 90 um of wire to its two flops within the clock slew
 # limit, and its input adds about 1 fF to the leaf.
 set buffer_distance_max 0.0
 dict for {group entry} $chosen {
@@ -1323,9 +1367,9 @@ foreach net $tie_nets {
 }
 puts $summary "tie_wire_segments_by_layer $tie_layers"
 
-# Flop clocks on the chosen leaves. A leaf keeps its start wiring, which stays fixed, and the
-# router adds the wire to the two flops. The release 2.1 ECO left its start nets marked
-# do-not-touch, so each leaf is opened for the connection and marked again after it.
+# Flop clocks on the chosen leaves. The router routes a leaf that gains a pin again, its start
+# wiring too. The release 2.1 ECO left its start nets marked do-not-touch, so each leaf is opened
+# for the connection and marked again after it.
 # A buffered group's flops hang on a net of their own, driven by its clock buffer beside the leaf.
 global_route -start_incremental
 set clock_nets {}
@@ -1364,6 +1408,30 @@ mend_spare_violations leaves $reports/spares_route_drc.rpt $summary 1
 set ::guard_candidates [concat $tie_nets $clock_nets [lmap name [dict keys $changed] { $block findNet $name }]]
 keep_off_guarded_nets $summary $reports/spares_route_drc.rpt
 mend_spare_violations guard $reports/spares_route_drc.rpt $summary 1
+
+# Tie wires that the later rounds took above M3 are routed again on M2 and M3 alone
+set high_ties {}
+foreach net $tie_nets {
+  foreach segment [wire_segments $net] {
+    if {[lindex $segment 0] ni {M2 M3}} {
+      lappend high_ties $net
+      break
+    }
+  }
+}
+puts $summary "tie_nets_above_M3 [llength $high_ties]"
+if {[llength $high_ties] > 0} {
+  set_routing_layers -signal M2-M3 -clock M4-M7
+  global_route -start_incremental
+  foreach net $high_ties {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/spares_route_drc.rpt -verbose 1
+  set_layers
+  mend_spare_violations ties_again $reports/spares_route_drc.rpt $summary 0
+  keep_off_guarded_nets $summary $reports/spares_route_drc.rpt
+}
 puts $summary "guard_blockages [llength $guard_blockages]"
 foreach blockage $guard_blockages {
   odb::dbObstruction_destroy $blockage

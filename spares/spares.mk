@@ -73,5 +73,5 @@ $(SPARES_RESULTS)/final.gds: $(SPARES_STAMPS)/gds.hash
 spares-picture: $(SPARES_RESULTS)/final.def
 	@mkdir -p $(SPARES)/pictures
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(SPARES_RESULTS)/final.def --start-def $(FRAMES_RESULTS)/final.def \
-	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz spares, $(PICTURE_TITLE)' \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz spares, $(PICTURE_TITLE)' --added 'spare cells' \
 	  --out $(SPARES)/pictures/spares_small.png
