@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--height", type=int, default=300)
+    parser.add_argument("--added", default="added by the ECO", help="legend of the added cells")
     args = parser.parse_args()
     try:
         masters = read_lefs(args.lef)
@@ -59,7 +60,7 @@ def main():
     xs = [x / units for x, _ in layout["die"]]
     ys = [y / units for _, y in layout["die"]]
     scale = (max(ys) - min(ys)) / (args.height - 16 - 2 * LINE_HEIGHT)
-    entries = [(0xD62728, f"added by the ECO ({added})", False), (0xD8D8D8, "start layout", False),
+    entries = [(0xD62728, f"{args.added} ({added})", False), (0xD8D8D8, "start layout", False),
                (0xF4F4F4, "SRAM macro", True)]
     legend(canvas, entries, max(xs) + 10 * scale, max(ys), scale)
     canvas.text(args.title, min(xs) - 8 * scale, max(ys) + (8 + 2 * LINE_HEIGHT) * scale, valign=TOP)
