@@ -109,8 +109,9 @@ endif
 # files that the 1.1 GHz grade reads are held to release 1.2
 ifeq ($(GRADE),1100)
 ci: model-test sram-wrapper-test function-checks check-reset-cycle check-reset-cycle-bad ci-flow early-check check-floorplan-bad \
-  check-release-files check-release-files-bad check-release-files-1250 check-release-files-1250-bad frames-function-checks \
-  check-frame-count check-frame-count-bad
+  check-release-files check-release-files-bad check-release-files-1250 check-release-files-1250-bad \
+  check-release-files-2-1 check-release-files-2-1-bad frames-function-checks check-frame-count check-frame-count-bad \
+  spares-function-checks
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: all landing checks passed"
 else
@@ -118,7 +119,7 @@ ci: ci-grade
 endif
 
 .PHONY: ci-grade
-ci-grade: function-checks check-reset-cycle ci-flow early-check frames-function-checks
+ci-grade: function-checks check-reset-cycle ci-flow early-check frames-function-checks spares-function-checks
 	@echo "ci: landing checks of the $(GRADE) MHz grade passed"
 
 model-test:
@@ -194,6 +195,24 @@ check-release-files-1250-bad:
 	@python3 scripts/release_files.py check --grade 1250 --reference $(RELEASE_2_0_FILES) --tree $(RELEASE_FILES_BAD)_1250/tree \
 	  > $(RELEASE_FILES_BAD)_1250/result.txt 2>&1; \
 	  $(call expect_rejection,$(RELEASE_FILES_BAD)_1250/result.txt,MISS constraints/grade_1250/clocks.sdc differs from release 2.0,release 2.0 files with the grade's core clock changed)
+
+# Release 2.1's frame-counter ECO is held for both grades the same way: its own files, the testbench
+# that it patches and the scripts of its build and checks byte for byte, with the commands of its
+# layout, views, sign-off and checks. The bad case changes one byte of eco/frame_counters.tcl.
+RELEASE_2_1_FILES := tests/cases/release_2_1
+.PHONY: check-release-files-2-1 check-release-files-2-1-bad
+check-release-files-2-1:
+	python3 scripts/release_files.py check --release 2.1 --reference $(RELEASE_2_1_FILES)
+
+check-release-files-2-1-bad:
+	@rm -rf $(RELEASE_FILES_BAD)_2_1 && mkdir -p $(RELEASE_FILES_BAD)_2_1/tree
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(RELEASE_FILES_BAD)_2_1/tree
+	@sed -i 's/^set ::clock_tree_built 1$$/set ::clock_tree_built 0/' $(RELEASE_FILES_BAD)_2_1/tree/eco/frame_counters.tcl
+	@test "$$(cmp -l eco/frame_counters.tcl $(RELEASE_FILES_BAD)_2_1/tree/eco/frame_counters.tcl | wc -l)" -eq 1 || \
+	  { echo "release 2.1 files: CANNOT RUN: the bad copy of eco/frame_counters.tcl does not differ in exactly one byte"; exit 2; }
+	@python3 scripts/release_files.py check --release 2.1 --reference $(RELEASE_2_1_FILES) --tree $(RELEASE_FILES_BAD)_2_1/tree \
+	  > $(RELEASE_FILES_BAD)_2_1/result.txt 2>&1; \
+	  $(call expect_rejection,$(RELEASE_FILES_BAD)_2_1/result.txt,MISS eco/frame_counters.tcl differs from release 2.1,release 2.1 files with one byte of the ECO script changed)
 
 # Stamp of a stage: the hash of its input files and settings. It is rewritten only when that hash
 # changes, so a stage runs again only when the content of its inputs does, not their dates.
@@ -1014,8 +1033,8 @@ power-virus-compare:
 
 # Sign-off: every stage to GDS, the hot-spot ECO, the hand-off views, the sign-off command's whole
 # run on the block as the flow builds it and on the hand-off database, and the project's own checks
-# on the hand-off database, then the frame-counter ECO of release 2.1 with its sign-off and its
-# own checks. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff runs the 1.25 GHz
+# on the hand-off database, then the frame-counter ECO of release 2.1 and the spare cells of
+# release 2.2, each with its sign-off and its own checks. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff runs the 1.25 GHz
 # grade's beside its own, each on the router's eight threads, so the release run ends within about
 # three hours.
 SIGNOFF_ECO_CONFIG := signoff/gyulor_pdm_eco.toml
@@ -1033,6 +1052,7 @@ signoff-stream: signoff-layout handoff views
 	  $(MAKE) --no-print-directory signoff-handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-frames || status=1; \
+	  $(MAKE) --no-print-directory signoff-spares || status=1; \
 	  exit $$status
 
 signoff-grade-stream:
@@ -1049,6 +1069,7 @@ signoff: signoff-layout views
 	  $(MAKE) --no-print-directory signoff-block || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-frames || status=1; \
+	  $(MAKE) --no-print-directory signoff-spares || status=1; \
 	  exit $$status
 
 signoff-block: signoff-layout
@@ -1341,3 +1362,8 @@ frames-picture: $(FRAMES_RESULTS)/final.def
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(FRAMES_RESULTS)/final.def --start-def $(HANDOFF_RESULTS)/final.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz ECO, $(PICTURE_TITLE)' \
 	  --out $(FRAMES)/pictures/eco_small.png
+
+# Spare cells of release 2.2
+include spares/spares.mk
+include spares/views.mk
+include spares/checks.mk
