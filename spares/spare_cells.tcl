@@ -1402,6 +1402,28 @@ global_connect
 puts $summary [format "clock_buffers %d buffer_to_leaf_um_max %.1f" [llength $clock_nets] $buffer_distance_max]
 global_route -end_incremental -congestion_report_file $reports/congestion_leaves.rpt
 detailed_route -output_drc $reports/spares_route_drc.rpt -verbose 1
+
+# A clock buffer's wire of more than 40 um is routed again on M4 to M7, whose lower resistance keeps
+# the flops' clock slew under the limit and their clock near the registers'. On M2 and M3 a wire
+# of 105 um gave 103 ps of slew at TT, and the flops behind such wires made the tree's skew 80 ps.
+set long_clock_nets {}
+foreach net $clock_nets {
+  regexp {^spare_g(\d+)_clock$} [$net getName] -> group
+  if {[lindex [dict get $chosen $group] 3] > 40.0} {
+    lappend long_clock_nets $net
+  }
+}
+puts $summary "clock_nets_on_M4_to_M7 [llength $long_clock_nets]"
+if {[llength $long_clock_nets] > 0} {
+  set_routing_layers -signal M4-M7 -clock M4-M7
+  global_route -start_incremental
+  foreach net $long_clock_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/spares_route_drc.rpt -verbose 1
+  set_layers
+}
 mend_spare_violations leaves $reports/spares_route_drc.rpt $summary 1
 
 # New wires kept off the guarded nets. Only the new nets and the leaves can have moved.
