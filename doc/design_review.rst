@@ -11,7 +11,10 @@ way, and rows S1 to L2 hold what that reading found. The plan's section on the
 frame-counter ECO of release 2.1 was read twice more in the same way, against
 the released design's documents, RTL, constraints and sign-off
 configurations, and rows F1 to F9 hold what those readings found. The runs of
-the patched testbench are those of ``design_frames.json``.
+the patched testbench are those of ``design_frames.json``. The plan's section
+on the spare cells of release 2.2 was read once more in the same way, against
+the released design's specification, ECO script, sign-off configurations and
+flow settings, and rows G1 to G8 hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +440,78 @@ the patched testbench are those of ``design_frames.json``.
        chain.
      - the own scan shift check on both ECO netlists, whose report gives the
        chain lengths
+   * - G1
+     - Spare flops with their clock pins tied low fail the sign-off's
+       constraint check as unclocked registers in every mode, and the scan
+       check reports them as scan flops outside every chain.
+     - serious
+     - Each group's flops are clocked from a clock leaf of the registers
+       around them, off the guarded paths, one group a leaf. The spare
+       configurations' scan check (``spares/scan_chains_spares.py``) leaves
+       ``spare_*`` out by name and still fails on any other flop outside a
+       chain.
+     - the sign-off's ``constrained`` check in every mode of both spare
+       configurations (r31); ``check-spares-scan-shift`` and its bad cases, a
+       chain cut and a start flop taken out of the chain file
+   * - G2
+     - A used spare flop on an ungated branch loads in every cycle while its
+       neighbours hold on their stage's gate, so a stalled pipeline falls a
+       pair out of step.
+     - serious
+     - A spare flop hangs on the nearest leaf off the guarded paths, gated or
+       not, directly or through its group's clock buffer on that leaf, so it
+       follows the leaf's gate. The spare list records each flop's leaf, gate
+       and way, and the specification gives the metal-only fix that moves a
+       used flop's clock or builds a hold mux.
+     - the own ``leaves`` check against the clock tree traced in the DEF, and
+       its bad cases (r31)
+   * - G3
+     - A square grid of 25 um leaves places 25 um from every point, and the
+       strip east of the last macro column lay in no region.
+     - serious
+     - A staggered grid of 20 and 40 um over every region, the east strip
+       among them, with rows and row ends on each region's edges (a first grid
+       in the middle of each region left 940 logic cells beyond 25 um, r30),
+       points that serve no logic cell alone left out, and two points a macro
+       in each pin channel. Reach is measured to each spare cell.
+     - the own ``reach`` check and its bad case with one group removed (r31)
+   * - G4
+     - The reach delay held only for x2 cells, and three xp5 cells of the mix
+       are kept off the flow's cell list.
+     - serious
+     - ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, no xp cell, and the delay of
+       25 um of wire behind each drive in the specification.
+     - the own ``mix`` check against the flow's excluded list, and its bad
+       cases (r31)
+   * - G5
+     - Coupling from new wires slowed a shift path by 14.1 ps in release 2.1,
+       and guard boxes covered only the rows under M2 wires.
+     - serious
+     - The guarded paths of every mode and corner, their clock nets among the
+       guarded nets, guard blockages on every layer laid ahead of the new
+       routes, and the frame-counter ECO's wire check after each route.
+     - the setup goals of both spare configurations (r31)
+   * - G6
+     - M1 is not a routing layer in this flow.
+     - minor
+     - Tie wires are routed on M2 and M3 alone, and ties that later rounds
+       took above M3 are routed there again.
+     - the stage's summary (``tie_wire_segments_by_layer_final``, r31)
+   * - G7
+     - The two-step proof pairs registers one to one and the sign-off's
+       equivalence compares register by register, so some 160 extra registers
+       need a treatment.
+     - minor
+     - Both run with the spare flops in the netlist; no 'tool:' row was needed.
+     - the sign-off's ``equiv`` check of both spare configurations and
+       ``check-spares-equivalence`` (r31)
+   * - G8
+     - Two ``--release`` runs side by side ran the machine out of memory in
+       release 2.1, and two more configurations lengthen the release run and
+       CI.
+     - minor
+     - ``--release`` one configuration at a time; CI adds only the spare
+       configurations' lock and design groups and the release-files check.
+     - the release record's times (release 2.2 not yet run); two development
+       sign-offs side by side with other sessions ran out of memory again
+       (r30)

@@ -567,3 +567,56 @@ The sign-off still meets every port budget of the specification with these
 arcs (run r29), so a chip that times the block with its SDC budgets sees no
 new failure. A chip that times with the Liberty model must take the release
 2.1 model, above all for ``s_axis_tuser`` and the register port's address.
+
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 adds spare cells to both grades' release 2.1 databases for a
+later metal-only change (the specification, section "Spare cells (release
+2.2)"). The 1.1 GHz grade gets 82 groups and the 1.25 GHz grade 81, each of
+16 spare gates and flops and three tie cells, named
+``spare_g<group>_<mnemonic><n>`` (``spare_g12_nand1``), with their tie nets
+``spare_g<group>_low0`` and ``spare_g<group>_low1``. Where a group's flops
+stand away from their clock leaf, they take their clock through a clock buffer
+``spare_g<group>_clock0`` and its net ``spare_g<group>_clock`` (71 groups in
+the 1.1 GHz grade, 71 in the 1.25 GHz grade). The function, the register map,
+the pins, the outline, the supply and the scan chains are release 2.1's. The
+``ID`` register still reads revision 0x02, so software cannot tell release 2.2
+from release 2.1.
+
+Keeping the spares. The spares switch nothing, their outputs are open and
+their inputs tied low, so a chip step that removes unused logic or dangling
+cells would take them out. The chip's own steps must keep every ``spare_*``
+cell and its tie nets as they are: its placement, its repair and buffering,
+its netlist clean-up and its fill. A spare that moves or loses its tie is no
+longer where the block's reach was measured, or no longer held at a constant.
+The spare clock buffers ``spare_g*_clock0`` and their nets ``spare_g*_clock``
+are part of the block's clock tree, each fed from a start leaf. A chip step
+that builds, buffers or balances clocks must keep them as they are, with the
+spare flops on them.
+
+Views. ``make spares-views`` writes each grade's spare views to
+``build/spares/views`` and ``build/grade_1250/spares/views``, under the same
+names as release 2.1's, with the DEF beside them. The netlist, DEF, GDS and
+SPEF carry the spares. The LEF abstract must equal release 2.1's and every
+Liberty arc must lie within 1 ps of release 2.1's, and the own checks of the
+spare databases compare both. The Liberty model of each corner leaves the
+spare flops' clocks out, because its clock stops at their clock pins (the
+constraints of the model are ``model_SS.sdc``, ``model_TT.sdc`` and
+``model_FF.sdc`` beside the views), so a chip that times the block with the
+model sees no spare flop.
+
+The spare list among the spare views,
+``build/spares/views/gyulor_pdm_spares.tsv`` and
+``build/grade_1250/spares/views/gyulor_pdm_spares.tsv``, gives every spare
+cell with its group, place, name and type. For each spare flop it gives the
+clock leaf net that it hangs on, the clock gate that the leaf follows, its
+clock and whether it joins the leaf directly or through its group's clock
+buffer, and for each clock buffer its leaf. A fix that uses a spare starts
+from that list.
+
+Test. The unused spare flops are in no scan chain, so the chains, their
+lengths and the tester's patterns are release 2.1's. A fault model of the
+chip sees the unused spares as untestable logic. A fix that uses a spare flop
+adds it to the end of a chain, and the patterns of that chain change with
+it.

@@ -1092,6 +1092,568 @@ its build as a dry run, in the same way as ``make check-release-files`` holds
 the 1.1 GHz grade to release 1.2. Its bad case makes the grade's core clock
 760 ps and must be rejected.
 
+Spare cells (release 2.2)
+-------------------------
+
+Release 2.2 puts spare cells into both grades, so that a fix found after the
+chip's base layers are made can be a metal-only change instead of a new
+tapeout. The spares go into the free sites of each grade's release 2.1 ECO
+database, in a stage of their own. The function, the start cells and their
+places, the pins, the LEF abstract and the scan chains of release 2.1 stay as
+they are. Of the start nets, only the clock leaves that feed the spare flops
+are routed again. Spares placed before global placement would be spread more
+evenly, but that would throw away the closure of both grades for cells that
+switch nothing. The ``ID`` register keeps revision 0x02, as the function does
+not change.
+
+Groups
+~~~~~~
+
+The spares come in groups of 16 cells and three ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - cells a group
+     - mnemonic
+     - notes
+   * - ``INVx2``
+     - 4
+     - ``inv``
+     -
+   * - ``BUFx2``
+     - 2
+     - ``buf``
+     -
+   * - ``BUFx4``
+     - 1
+     - ``bufs``
+     - a long wire, or a clock leaf for a moved flop
+   * - ``NAND2x1``
+     - 2
+     - ``nand``
+     -
+   * - ``NOR2x1``
+     - 2
+     - ``nor``
+     -
+   * - ``AOI22x1``
+     - 1
+     - ``aoi``
+     - also the hold mux of a used flop
+   * - ``OAI22x1``
+     - 1
+     - ``oai``
+     -
+   * - ``XOR2x1``
+     - 1
+     - ``xor``
+     -
+   * - ``SDFHx1``
+     - 2
+     - ``flop``
+     - scan flops, so that a used one joins a chain by its SI and SE pins
+   * - ``TIELOx1``
+     - 2
+     - ``tielo``
+     - the group's two low ties
+   * - ``TIEHIx1``
+     - 1
+     - ``tiehi``
+     - a constant source for a later change
+
+Every spare is of the flavour that most of the grade's logic cells use, which
+the stage counts on the database. That is RVT in both grades, from the spare
+stage's summaries: 46,604 RVT against 9,950 LVT logic cells in the 1.1 GHz
+grade, and 43,217 RVT against 9,198 LVT and 4,638 SLVT in the 1.25 GHz grade.
+No xp cell is used, because the flow keeps them off its cell list
+(they crowd the lower layers). A spare is named
+``spare_g<group>_<mnemonic><n>``, with groups and ``n`` counted from 0, for
+example ``spare_g12_nand1`` or ``spare_g0_flop0``. Most groups also have a
+clock buffer for their flops, ``spare_g<group>_clock0`` (see "Spare flops").
+
+Every spare input is tied low except the flops' clock pins, and every output
+is left open. The gates and flops of a group have 31 such inputs. In the mix's
+order, the first 16 are on ``spare_g<group>_low0``, driven by ``tielo0``, and
+the other 15 on ``spare_g<group>_low1``, driven by ``tielo1``. No tie cell
+drives more than 16 inputs. The ``TIEHIx1`` output stays open. With D, SI and
+SE low, an unused spare flop's output never toggles.
+
+Placement grid
+~~~~~~~~~~~~~~
+
+Group points stand on a staggered grid over every region that holds logic. The
+stage finds the regions from the core, the macros and the one corner of the
+outline that lies inside its bounding box, which is the notch's inner corner.
+Both grades have the same outline, core and macros, and with them the same
+regions and the same 91 grid points.
+
+In each region the rows lie on both edges and at most 20 um apart. Points
+stand 40 um apart in a row, from the west edge in even rows and from 20 um
+inside it in odd rows. A row whose last point stands more than 20 um short of
+the region's east edge takes one more point on that edge. The east strip,
+under 20 um wide, takes one point in the middle of each row instead. A point
+within 10 um of one already taken is left out, where two regions share an
+edge.
+
+The twelve macros stand in six columns of two. Each column has one pin
+channel on its west side, 6 um wide, which runs from the south strip to the
+line buffer strip. A column's channel takes two points a macro, spread evenly
+between 30 um from each end of the column, so its four points stand 36.08 um
+apart.
+
+A grid point is then left out where every logic cell that has it as its
+nearest point has another point within 20 um, or no farther than this one. The
+points that serve the fewest cells are looked at first, and the channel points
+are all kept. Each point that is left takes one group. The pruning depends on
+where the logic cells stand, so the grades differ by one point in the line
+buffer strip. The boxes and counts are from the spare stage's summaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - groups, 1.1 GHz
+     - groups, 1.25 GHz
+   * - upper leg
+     - x 76.95 to 147.42, y 224.37 to 446.58
+     - 33
+     - 33
+   * - line buffer strip
+     - x 2.16 to 147.42, y 183.36 to 224.37
+     - 12
+     - 11
+   * - south strip
+     - x 2.16 to 147.42, y 2.16 to 15.12
+     - 8
+     - 8
+   * - east strip
+     - x 138.60 to 147.42, y 15.12 to 183.36
+     - 5
+     - 5
+   * - pin channels
+     - six columns, 6 um wide, y 15.12 to 183.36
+     - 24
+     - 24
+   * - total
+     -
+     - 82
+     - 81
+
+The spares add 1,629 cells in the 1.1 GHz grade (82 groups of 19 cells and 71
+clock buffers) and 1,610 in the 1.25 GHz grade (81 groups and 71 clock
+buffers). With their ties and clock buffers they take 187.3 um2, 1.91% of the
+cell area, in the 1.1 GHz grade and 185.1 um2, 1.88%, in the 1.25 GHz grade.
+
+Reach. In a region, the points of two neighbouring rows are staggered by
+20 um, so a place between two rows that lie ``s`` apart is at most
+``(20 + s) / 2`` from a point of one of them, and a place on a row at most
+20 um. With ``s`` at most 20 um, every place of a region lies within 20 um
+Manhattan of a point, and the points at the rows' east ends keep this true on
+the east edge. In the east strip (8.82 um wide, rows 18.69 um
+apart) a place is at most 13.8 um from a point. In a channel, a place between
+two points is at most 18.0 um along the channel and 3.0 um across it from one
+of them, 21.1 um in all.
+
+Near the end of a column this no longer holds. The last point stands 30 um
+from the end, where the strip's edge row runs, and the nearest point of that
+row can stand up to 20 um to the side of the channel. A place ``d`` into the
+channel then lies ``30 - d`` from the column's last point and up to ``20 + d``
+from the row's point, which gives up to 25 um at ``d`` = 5 um, and 28 um with
+the offset across the channel. The pruning keeps every logic cell within 20 um
+of a point, or as near as before. The stage measures the distance from each
+logic cell to its nearest point, and the summaries give at most 23.5 um in the
+1.1 GHz grade and 23.4 um in the 1.25 GHz grade, both at channel ends.
+
+A group's cells lie around its point, the farthest 5.42 um from it in the
+1.1 GHz grade and 12.37 um in the 1.25 GHz grade (the summaries'
+``spare_cell_distance_um_max``), and in both grades that cell is a flop. The
+12.37 um is in the group that moved 8 um for room (see "Spare stage"). Added
+to the distance to a point, even 20 um in a region's interior, this spread
+goes past the goal of 25 um, so the grid alone does not give the reach. The
+own reach check of the spare databases therefore measures the Manhattan
+distance from every logic cell to the nearest cell of each spare type, centre
+to centre, and every distance must be 25 um or less.
+
+Guarded paths
+~~~~~~~~~~~~~
+
+The spares keep away from the worst paths of every mode. The stage finds them
+first on the grade's release 2.1 database, in one timing session for each mode
+(func, shift and mbist) and corner (``spares/guarded_paths.tcl``). A session
+loads one corner, as the sign-off times them, because with both corners loaded
+the fast corner took the slow corner's latency of the divided clock and showed
+hold misses that the sign-off does not. The constraints are read once the
+wires are extracted, since the port delays count from the mean clock arrival.
+
+Each session takes the worst path of every endpoint in these windows:
+
+* setup at SS within 20 ps of the mode's worst,
+* hold at each corner within 5 ps of the mode's worst, and every hold path
+  under 15 ps.
+
+The 15 ps is the flow's hold margin of 10 ps plus the window. The router's
+timing at the fast corner reads one path of the 1.25 GHz grade 9 ps under the
+sign-off's figure, and a window of 5 ps from that path would leave out every
+other path that the sign-off finds near its worst. The guarded nets are the
+signal nets of these paths, and the guarded clock nets are those from each of
+their registers up to the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guarded, all modes and corners
+     - 1.1 GHz
+     - 1.25 GHz
+   * - signal nets
+     - 1,433
+     - 1,422
+   * - clock nets
+     - 355
+     - 318
+   * - registers
+     - 1,319
+     - 1,228
+
+The same sessions record two slacks of each register for the clock rule below,
+from the paths up to 40 ps beyond the window: the worst hold slack of the
+paths that end at it and the worst setup slack of the paths that start at it,
+with the mode's worst setup slack. A later clock at a register takes hold slack
+from the first and setup slack from the second. A register that no such path
+meets has more slack than that, and no limit is set for it.
+
+Spare flops
+~~~~~~~~~~~
+
+The sign-off's constraint check reports every register clock pin that no clock
+reaches, a tied pin included, so the spare flops are clocked. Each group's two
+flops take their clock from one clock leaf net, gated or not, whose registers
+lie on no guarded path and which is no guarded clock net. A leaf serves one
+group at most. A leaf that gains a pin is routed again, which is why no leaf of
+a guarded register is taken. The flops follow the leaf's gate, so in a
+pipeline unit a used spare flop holds in a stall with its neighbours. The
+spare list records each flop's leaf, gate and clock.
+
+A group's flops join the leaf directly only where the leaf comes within 3 um of
+the group's point and its registers allow that much wire. Every other group
+has a clock buffer, ``spare_g<group>_clock0``, a ``BUFx6f`` of the grade's
+flavour in the free site nearest the place where the leaf comes nearest the
+group (within 12 um each way). Its input is on the leaf, and its output drives
+a new clock net, ``spare_g<group>_clock``, which carries the group's two flops
+alone. The leaf then sees one more input pin (1.12 fF at SS) and a stub of a
+few microns. In the first trials, flops hung on leaves up to 146 um away made
+those leaves up to 16 ps later at FF and broke hold in the 1.25 GHz grade, and
+a later leaf also moves the block's timing model. A clock buffer's wire of
+more than 40 um is routed again on M4 to M7, where its lower resistance keeps
+the flops' clock slew under the 60 ps limit: on M2 and M3 a wire of 105 um
+gave 103 ps at TT.
+
+The distance from a group to a leaf is measured from the group's point to the
+leaf's nearest register, or to a point of its wire (taken a micron apart),
+because the router joins the new wire where the leaf comes nearest. The leaves
+are given out to all groups at once by the Hungarian method, at the least sum
+of costs. A direct join costs its squared distance in um2, and a buffered join
+its squared distance plus 2,000 um2, so direct joins are preferred. Squaring
+the distance makes one long connection cost more than several short ones. A
+leaf whose registers meet a port in the function, or a leaf of ``lite_clk``,
+costs 5,000 um2 more, because its clock is part of the block's timing model
+(a load on such leaves moved the model's ``lite_clk`` insertion and the
+register port's arcs by up to 6 ps in a trial). A buffered join of more than
+95 um costs more than any other choice. A pair that the rule below refuses can
+be taken only where no other assignment serves every group, and the stage then
+stops.
+
+Each register allows a length of clock wire, which its slacks set. In the
+trials a group's wire made its leaf later by up to 0.23 ps a micron at FF, so
+the stage counts a rate of 0.25 ps a micron at FF and 0.35 ps a micron at SS.
+The hold goal is 9 ps and the setup goal 2 ps under the mode's worst setup
+slack (worst in the table), and a register keeps both with 2 ps to spare for
+a direct join and 1 ps for the stub of a buffered join:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - direct join, length allowed
+     - buffered join, length allowed
+   * - hold, of the paths that end at the register
+     - (slack - 11 ps) / rate
+     - (slack - 10 ps) / rate
+   * - setup, of the paths that start at it
+     - (slack - worst) / rate
+     - (slack - worst + 1 ps) / rate
+
+A leaf allows the least length of its registers. A direct join needs that
+length to reach the group, and a buffered join needs 3 um for the stub. The
+leaves and joins are from the spare stage's summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock leaves
+     - 1.1 GHz
+     - 1.25 GHz
+   * - leaves with register clock pins
+     - 356
+     - 303
+   * - free of guarded registers and guarded clock nets
+     - 102
+     - 81
+   * - groups joined directly
+     - 11
+     - 10
+   * - groups joined through a clock buffer
+     - 71
+     - 71
+   * - chosen leaves of the timing model (port registers or ``lite_clk``)
+     - 11
+     - 14
+   * - clock buffers' wires routed again on M4 to M7
+     - 33
+     - 43
+   * - farthest group from its leaf
+     - 88.8 um
+     - 105.7 um
+   * - farthest clock buffer from where its leaf comes nearest
+     - 13.5 um
+     - 6.4 um
+
+The spare views' timing model (Liberty, at SS, TT and FF) is written with the
+clock stopped at the spare flops' clock pins. No path starts or ends at a
+spare flop, and a buffered flop's clock runs through a clock buffer and a long
+wire, so it would set the model's clock insertion and pulse width, and the
+chip would balance its tree to a register that does nothing. The model's
+constraints are the function's view SDC with ``set_clock_sense
+-stop_propagation`` on ``spare_*/CLK``, in ``model_SS.sdc``, ``model_TT.sdc``
+and ``model_FF.sdc`` beside the views.
+
+Wire delay
+~~~~~~~~~~
+
+A fix that uses a spare 25 um away adds that much wire behind the spare's
+output. We take the platform's per-layer values for wire estimates
+(``setRC.tcl``), which give M2 0.0462 kOhm and 0.1845 fF a micron and M3
+0.0363 kOhm and 0.1540 fF. For 25 um that is 0.91 kOhm and 3.85 fF on M3 and
+1.16 kOhm and 4.61 fF on M2, and a wire of 25 um Manhattan lies between the
+two. The added delay of each drive is the difference of its delay table in
+the slow-corner Liberty (RVT, SS, 0.63 V, 100 C) between a load of one
+``NAND2x1`` input (0.92 fF) and the same load with the wire, at an input slew
+of 40 ps, for the worst of the cell's arcs. The slew is a point of the tables.
+On the worst setup path of the 1.1 GHz grade's frame-counter ECO at SS, the
+launching flop's clock pin sees 37.5 ps and the data slews run from 16 to
+88 ps (the ECO's setup path report at SS). The tables of ``BUFx4`` and
+``BUFx6f`` start at 2.88 fF, and their delay at 0.92 fF is extrapolated from
+the first two points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drive
+     - worst arc
+     - delay at 0.92 fF
+     - added by 25 um of M3
+     - added by 25 um of M2
+   * - ``INVx2``
+     - A, rising output
+     - 16.6 ps
+     - 16.1 ps
+     - 18.8 ps
+   * - ``BUFx2``
+     - A, rising output
+     - 34.8 ps
+     - 13.6 ps
+     - 16.1 ps
+   * - ``BUFx4``
+     - A, rising output
+     - 42.5 ps
+     - 7.9 ps
+     - 9.5 ps
+   * - ``NAND2x1``
+     - B, rising output
+     - 24.9 ps
+     - 26.6 ps
+     - 31.5 ps
+   * - ``NOR2x1``
+     - B, rising output
+     - 22.3 ps
+     - 26.7 ps
+     - 31.6 ps
+   * - ``AOI22x1``
+     - A2, rising output
+     - 25.8 ps
+     - 25.9 ps
+     - 30.8 ps
+   * - ``OAI22x1``
+     - A1, rising output
+     - 24.6 ps
+     - 26.1 ps
+     - 31.1 ps
+   * - ``XOR2x1``
+     - B, rising output
+     - 23.4 ps
+     - 26.3 ps
+     - 31.3 ps
+   * - ``SDFHx1``
+     - CLK to QN, rising output
+     - 85.4 ps
+     - 31.9 ps
+     - 37.5 ps
+   * - ``BUFx6f`` (clock buffer)
+     - A, rising output
+     - 30.1 ps
+     - 5.0 ps
+     - 6.0 ps
+
+The wire's own RC delay to its far end adds 2.6 ps on M3 and 3.7 ps on M2.
+A lumped load overstates the cell's delay a little, since it ignores the
+shielding of the wire's resistance. The platform's values also lie above the
+sign-off's extraction (the values that the 1.25 GHz grade fits to it give
+3.49 fF for 25 um of M2), and the table errs on the safe side.
+
+The 1.25 GHz grade's worst setup slack on its release 2.1 database is 18.8 ps
+in the spare stage's own timing. Behind an x1 gate or the flop, 25 um of wire
+adds 26 to 38 ps, and 28 to 41 ps with its own RC, well over that slack.
+Behind an ``INVx2`` it adds 19 to 23 ps with the RC, and behind a ``BUFx2``
+16 to 20 ps, about the slack. Only the ``BUFx4`` stays clearly under it, at
+10.5 to 13.3 ps. A fix on a path with little slack therefore drives the wire
+from a spare buffer, the ``BUFx4`` where it can, with the gate that it uses
+beside that buffer in the group.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix uses a spare in these steps:
+
+#. Cut the inputs that the fix needs from the group's tie net in metal. The
+   other inputs stay tied.
+#. Wire those inputs and the spare's output in metal to the nets of the fix,
+   with a spare buffer ahead of a long wire.
+#. Stitch a used flop into the end of the nearest scan chain. Its SI takes
+   the QN of that chain's last flop, its QN drives what that flop drove (the
+   chain's scan output or the next SI), and its SE goes to the scan enable.
+   The chain then has one flop and one inversion more, and the scan patterns
+   are written again for it.
+#. Keep a used flop's clock on the gate of the registers that it joins. If
+   its leaf follows another gate, move its clock pin in metal to a leaf of the
+   right gate, or leave it and build a hold mux ahead of its D from the
+   group's ``AOI22x1`` and the stage's advance signal. In a group with a clock
+   buffer, the buffer's input can move instead.
+
+Because the kit's flop has only QN, the hold mux takes the flop's QN and the
+inverted data and advance from two of the group's ``INVx2``. With
+``A1 = advance``, ``A2 = !d``, ``B1 = !advance`` and ``B2 = QN``, the
+``AOI22x1`` gives ``D = advance ? d : q``.
+
+Spare stage
+~~~~~~~~~~~
+
+``make spares`` runs the stage on the grade's release 2.1 ECO database as
+make rebuilds it (``make GRADE=1250 spares`` for the 1.25 GHz grade), in the
+grade's own spare folder. It first runs the six guarded-path sessions
+(``make spares-guarded``), and then ``spares/spare_cells.tcl``, one script for
+both grades.
+
+Every start cell is locked while the stage runs. Fillers give way, except
+those in the guard boxes, which stay locked with the start cells. The guard
+boxes cover the rows under the guarded signal nets' M2 wires, with a margin of
+three M2 tracks, and 0.5 um on each side of their cells. Each spare takes the
+free site nearest its group's point within a window of 12 um each way, in the
+mix's order, so that the ties sit in the middle of the group. A site is free
+where no start cell, kept filler, guard box or earlier spare stands. The
+``SDFHx1`` and ``XOR2x1`` have pins and obstructions on M2, and the other
+cells' pins are reached from M2, so every cell takes a site that no start wire
+on M2 crosses where the window has one, and the nearest free site otherwise.
+A group with no room for all its cells moves by 4 um steps, up to 12 um, along
+the channel in a channel and in any of the four directions elsewhere. Every
+move is tried, and the one whose farthest cell stays nearest the group's point
+is taken. The 1.25 GHz grade's group 73 moved 8 um south in this way.
+
+Every start net's wiring is set fixed before the routes. The ties are routed
+first, in an incremental route of their own with the signal layers set to M2
+and M3, because M1 is not a routing layer in this flow and a tie stays within
+its group. The flops' clock pins and the clock buffers are then connected, and
+the leaves and the new clock nets are routed in a second incremental route on
+the flow's layers. A chosen leaf keeps its fixed wire type there, so that the
+router would only add the branch to the group. The router still routed most
+of the chosen leaves again in both grades, so their start wiring is not
+kept.
+
+After each of the two routes, and once more after the guard rounds below,
+rounds of moves mend what the routing markers name. A spare that a marker
+names, or that lies at a marker on its group's tie or clock net, is made anew
+at the next free site of its group's window, its old site staying taken, and
+its nets are routed again. A clock buffer stays where it is and only its
+nets are routed again, and after the second route a chosen leaf that a marker
+names is routed again too. The rounds end when no marker names a spare or a
+leaf, and the stage stops if one is still named after four.
+
+Guard blockages are laid ahead of both routes, on the layer of each guarded
+wire (of the signal and clock nets) and over the two tracks on each side of
+it. They lie only within each group's window and within the box from its point
+to the place where its leaf comes nearest, 3 um wider each way, where the new
+wires run. A blockage that would cover a cell that a new wire must reach (a
+spare, or any cell on a chosen leaf) is left out, because the router leaves a
+wire against a blockage over a pin that it must reach as a short that no round
+mends.
+
+The frame-counter ECO's wire guard (see "ECO script") is carried over on every
+layer, with the guarded clock nets among the guarded nets. After the second
+route and its rounds, every stretch of a tie net, a spare clock net or a
+chosen leaf that runs within two tracks of a guarded wire, on the same layer
+and in the same direction, for 0.5 um or more, is blocked, and the nets that
+have such a stretch are routed again. A leaf's start wire that already lay
+there is left out, by segment. The check then runs again, until no such
+stretch is left, and the stage stops if one is left after ten rounds. Every
+blockage is then removed, and the stage checks that none is left. A tie net
+that a later route took above M3 is routed again on M2 and M3 alone, and the
+guard check runs once more.
+
+The stage repairs nothing, because a buffer on a start net would change the
+frozen netlist. If hold or setup falls short, the leaf choice or the group's
+place is revised instead. The rows are filled again at the end.
+
+The stage's summary (``spares.txt`` among the stage's reports) gives what it
+found and what changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - summary
+     - 1.1 GHz
+     - 1.25 GHz
+   * - groups moved for room
+     - none
+     - group 73, 8 um south
+   * - spares moved for routing markers
+     - 4 after the tie route, 2 after the clock route
+     - 2, after the tie route
+   * - guard rounds that found new wires beside guarded nets
+     - 4
+     - 4
+   * - guard blockages, laid ahead and in all
+     - 60,619 and 60,741
+     - 53,223 and 53,362
+   * - tie nets routed again on M2 and M3
+     - 9
+     - 10
+   * - tie wire segments at the end, M2 and M3 (none above)
+     - 2,800 and 1,571
+     - 2,835 and 1,550
+   * - cells added
+     - 1,629
+     - 1,610
+   * - start cells moved, resized or removed
+     - none
+     - none
+   * - start nets routed again (the chosen leaves)
+     - 82
+     - 81
+   * - worst setup and hold in the stage's timing, before and after
+     - 26.0 and 10.5 ps, both unchanged
+     - 18.8 and 10.0 ps, both unchanged
+
 Power-virus workload
 --------------------
 

@@ -322,6 +322,76 @@ Not tested:
 * The in-flight window is checked against its limit only without
   back-pressure. With back-pressure only the model checks the reads.
 
+Spare cells (release 2.2)
+-------------------------
+
+The spare cells add no function, and the release 2.1 testbench and its
+patch stay as they are. No spare is tested while it is unused. Its inputs are
+tied low and its output is open, which leaves it neither controllable nor
+observable. The spare flops are in no scan chain, and a fault in one of them
+shows only once a fix uses it and stitches it into a chain.
+
+``make spares-checks`` runs the grade's own checks on the spare netlist,
+layout and views, with release 2.1's scan chains and patched RTL, and the
+checks below, whose scan shift and proof take the place of release 2.1's.
+``make spares-checks-bad`` runs their bad cases, each of which must be
+rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - bad case
+   * - ``check-spares-cells``, reach
+     - every logic cell lies within the specification's reach of the nearest
+       cell of each spare type
+     - the group nearest the middle removed
+   * - ``check-spares-cells``, mix
+     - every group holds the mix in the grade's flavour, and no spare matches
+       the flow's excluded cells
+     - one cell of a group removed, and a spare of an excluded cell
+   * - ``check-spares-cells``, ties
+     - every spare input but a flop's clock is on its group's low ties, no
+       tie cell, spare or not, drives more inputs than the specification
+       allows, no spare output is connected, and a clock buffer drives its
+       group's two flops alone
+     - 17 inputs on one tie, and a spare output connected
+   * - ``check-spares-cells``, leaves
+     - each flop is on the leaf, gate, clock and way that the spare list
+       gives, a group on one leaf, a leaf with one group, and a clock buffer
+       on its group's leaf
+     - a flop on another leaf, a leaf of two groups, a start register behind
+       a spare clock buffer, a flop of another group behind one, and a clock
+       buffer made a ``BUFx2``
+   * - ``check-spares-cells``, wiring
+     - every start net has release 2.1's connections and wiring, except the
+       listed leaves, which gain only the pins that the list puts on them
+     - one start wire moved by a track
+   * - ``check-spares-lef``, ``check-spares-liberty``
+     - the LEF abstract equals release 2.1's, and every Liberty arc lies as
+       near release 2.1's as the integration notes require
+     - one pin moved by a track, and one clock-to-output arc 2 ps later
+   * - ``check-spares-equivalence``
+     - the patched synthesis equals the patched RTL, and the spare netlist
+       the patched synthesis, register by register
+     - one OR gate of the Stokes adders made an AND gate
+   * - ``check-spares-bench``
+     - every run of the patched testbench passes on the spare netlist
+     - the same gate changed, in the workload run
+
+The prover leaves the spare flops unpaired, because their outputs reach no
+compared point, and the ties check finds any spare output that is connected.
+
+The scan shift check of the spare databases (``make check-spares-scan-shift``)
+traces the chains with every ``spare_*`` instance left out by name, and still
+fails on any other scan flop that lies outside a chain. The simulation then
+shifts the whole netlist, spares included. Release 2.1's scan check stays as
+it was. The bad case (``make check-spares-scan-shift-bad``) must be rejected
+twice, once for the chain cut of ``tests/cases/scan_shift_bad``, which gives
+wrong bits, and once for the same start flop left out of the chain file,
+which must show as a scan flop in no chain.
+
 Known weaknesses
 ----------------
 
