@@ -400,3 +400,28 @@ Table of runs
      - 0
      - 0
      - r29_release_2_1.rst
+   * - r30
+     - a7279be to f152988 and the working trees between, both grades
+     - spare stage trials on the release 2.1 ECO databases, one sign-off of
+       a 1.1 GHz spare database
+     - spares 50,040; 50,178
+     - 9,818 (1.1 GHz spares, sign-off)
+     - spares +31.3 (sign-off, 1.1 GHz)
+     - 0
+     - spares +9.9 ps (sign-off, 1.1 GHz); router's hold down to -3.8 ps in
+       the 1.25 GHz trials
+     - 0
+     - 0
+     - r30_spares_development.rst
+   * - r31
+     - f152988 (development build)
+     - spare databases of both grades, views, sign-off with --record, own
+       checks
+     - spares 50,040; 50,178
+     - 9,818; 9,871
+     - spares +31.3; +17.0 (shift +1,545.3; +1,540.5)
+     - 0
+     - spares +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r31_spares_signoff.rst

@@ -56,6 +56,25 @@ gyulor_pdm-frames,setup_slack_ns,0.031266
 gyulor_pdm-frames,synth_cells,50040
 gyulor_pdm-frames,timed_endpoints,84912
 gyulor_pdm-frames,wire_length_um,576683
+gyulor_pdm-spares,bench_cycles,39121
+gyulor_pdm-spares,bench_latency_cycles,6184
+gyulor_pdm-spares,bench_pixels_per_kcycle,2000
+gyulor_pdm-spares,bench_workload_end_ns,35475
+gyulor_pdm-spares,bench_workload_first_output_ns,5657
+gyulor_pdm-spares,bench_workload_start_ns,30
+gyulor_pdm-spares,cell_area_um2,9818.38
+gyulor_pdm-spares,core_area_um2,64556.4
+gyulor_pdm-spares,die_area_um2,67122.5
+gyulor_pdm-spares,excepted_endpoints,16
+gyulor_pdm-spares,exceptions,12
+gyulor_pdm-spares,hold_slack_ns,0.009866
+gyulor_pdm-spares,max_delays_ns,2.727
+gyulor_pdm-spares,period_ns,0.909
+gyulor_pdm-spares,power_mw,71.0804
+gyulor_pdm-spares,setup_slack_ns,0.031257
+gyulor_pdm-spares,synth_cells,50040
+gyulor_pdm-spares,timed_endpoints,84912
+gyulor_pdm-spares,wire_length_um,580552
 gyulor_pdm_1250,bench_cycles,39117
 gyulor_pdm_1250,bench_latency_cycles,6184
 gyulor_pdm_1250,bench_pixels_per_kcycle,2000
@@ -94,3 +113,22 @@ gyulor_pdm_1250-frames,setup_slack_ns,0.017019
 gyulor_pdm_1250-frames,synth_cells,50178
 gyulor_pdm_1250-frames,timed_endpoints,84912
 gyulor_pdm_1250-frames,wire_length_um,600368
+gyulor_pdm_1250-spares,bench_cycles,39121
+gyulor_pdm_1250-spares,bench_latency_cycles,6184
+gyulor_pdm_1250-spares,bench_pixels_per_kcycle,2000
+gyulor_pdm_1250-spares,bench_workload_end_ns,31187
+gyulor_pdm_1250-spares,bench_workload_first_output_ns,4973
+gyulor_pdm_1250-spares,bench_workload_start_ns,26
+gyulor_pdm_1250-spares,cell_area_um2,9871.16
+gyulor_pdm_1250-spares,core_area_um2,64556.4
+gyulor_pdm_1250-spares,die_area_um2,67122.5
+gyulor_pdm_1250-spares,excepted_endpoints,16
+gyulor_pdm_1250-spares,exceptions,12
+gyulor_pdm_1250-spares,hold_slack_ns,0.00989
+gyulor_pdm_1250-spares,max_delays_ns,2.4
+gyulor_pdm_1250-spares,period_ns,0.8
+gyulor_pdm_1250-spares,power_mw,81.7874
+gyulor_pdm_1250-spares,setup_slack_ns,0.017013
+gyulor_pdm_1250-spares,synth_cells,50178
+gyulor_pdm_1250-spares,timed_endpoints,84912
+gyulor_pdm_1250-spares,wire_length_um,605080

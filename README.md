@@ -13,7 +13,9 @@ per second, built from the same RTL with its own constraints, grid and
 layout settings (`make GRADE=1250`). Release 2.1 adds a register of frame
 counts (`FRAME_COUNT`) to both grades as a functional ECO on their release
 2.0 hand-off databases, with the outline, pins, LEF abstract and placement
-kept.
+kept. Release 2.2, in development and not signed off, adds spare cells to both
+grades' release 2.1 databases for metal-only fixes after the chip's base
+layers are made.
 
 <img src="runs/r17_placement_small.png" alt="placement of the hand-off layout by unit" width="240">
 
@@ -46,6 +48,7 @@ they serve.
 | 2.0 | af02818 | r24 | 1.1 GHz: SIGNOFF PASS, 30 checks; 1.25 GHz: SIGNOFF PASS, 29 checks; every own check of both grades passes | the 1.25 GHz grade beside the unchanged 1.1 GHz grade |
 | 2.1 (first run, not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
 | 2.1 | c95022c | r29 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, 30 checks each; every own check of both ECO databases passes | the ECO keeps its new wires and cells off the worst scan shift paths |
+| 2.2 (development, not released) | f152988 | r31 | no release run; development sign-off: 1.1 GHz spares SIGNOFF PASS, 29 checks, 1.25 GHz spares SIGNOFF FAIL on clock slew at 8 spare flop clock pins; own checks open (skew, Liberty arcs, reach at 1.25 GHz) | spare cells in both grades' release 2.1 databases |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
@@ -139,6 +142,56 @@ the integration notes (which list the Liberty arcs that moved), the review
 rows F1 to F9, and the sign-off of both ECO configurations. The bad cases of
 the ECO databases' own checks were all rejected on the r29 databases (`make
 frames-checks-bad`). Nothing of release 2.1 is open.
+
+## Release 2.2: spare cells (in development)
+
+**Release 2.2 is not signed off, and no release run has been made.** The
+spare stage (`spares/`, specification section "Spare cells (release 2.2)")
+puts 82 groups of 16 spare gates and flops and three ties into the 1.1 GHz
+grade's release 2.1 database and 81 into the 1.25 GHz grade's, on a staggered
+grid over every region that holds logic, with every start cell locked and
+start wiring fixed but on the clock leaves that the spare flops join. Each
+group's flops join a leaf off the guarded paths directly within 3 um, or
+through a clock buffer beside the leaf. The figures below are from the
+development run r31 (commit f152988, in the development build folder, after
+release 2.1's r29 databases; releases 1.2, 2.0 and 2.1 were not rebuilt).
+
+<img src="runs/r31_spares_1100.png" alt="spare cells, 1.1 GHz grade" width="200"> <img src="runs/r31_spares_1250.png" alt="spare cells, 1.25 GHz grade" width="200">
+
+| figure (sign-off, run r31) | limit or goal | 1.1 GHz spares | 1.1 GHz release 2.1 | 1.25 GHz spares | 1.25 GHz release 2.1 |
+|---|---|---|---|---|---|
+| verdict | | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 | SIGNOFF FAIL on `clocks` | SIGNOFF PASS, 29 |
+| setup func and mbist, SS | goal at most 2 ps under release 2.1 | +31.257 ps | +31.266 ps | +17.013 ps | +17.019 ps |
+| setup shift, SS | the same | +1,545.3 ps | +1,545.4 ps | +1,540.5 ps | +1,540.5 ps |
+| hold, every mode, FF | goal at least +9 ps | +9.866 ps | +9.905 ps | +9.890 ps | +9.890 ps |
+| clock skew (spare flops counted) | 80 ps | 75.9 ps (own check 81.4 ps, open) | 35.7 ps | 81.4 ps | 31.0 ps |
+| clock slew at TT | 60 ps | passes | passes | 88.8 ps at 8 spare flop clock pins (open) | passes |
+| power over the sustained stream | (for the drop) | 71.08 mW | 70.41 mW | 81.79 mW | 80.97 mW |
+| worst static drop | 2.4% | 2.29% (16.0 mV) | 2.28% (15.9 mV) | 1.98% (13.8 mV) | 1.96% (13.7 mV) |
+| cells added (stage), start cells moved | none moved | 1,629, 0 | | 1,610, 0 | |
+| start nets routed again (chosen leaves) | recorded | 82 | | 81 | |
+| spare count and area share | under 2% | 1,558 spares, 71 clock buffers, 1.91% | | 1,539 spares, 71 clock buffers, 1.88% | |
+| worst reach, logic cell to a spare of each type | 25 um | 24.9 um | | 26.5 um, 108 cells over (open) | |
+
+Closed for release 2.2 so far: the stage and its make rules, the guarded
+paths of every mode and corner, the sign-off configurations
+(`signoff/gyulor_pdm_spares.toml`, `signoff/gyulor_pdm_1250_spares.toml`),
+the views with the spare list, the own checks and their bad cases, the
+documents and review rows G1 to G8 (in part: G8 needs the release run), and
+CI's hold on release 2.1's files (`make check-release-files-2-1`) with the
+spare configurations' lock and design groups. The sign-off's equivalence and
+the own two-step proof take the spare flops in the netlist, so no 'tool:' row
+was needed.
+
+Open, and listed in `signoff/pending`: the 1.25 GHz grade's clock slew at the
+spare flops that hang farthest from their leaves; the clock skew, which the
+spare flops behind their buffers set (the own check reads 81.4 ps against 80 in
+the 1.1 GHz grade); the Liberty arcs of the spare views, which move by up to
+6.0 ps (1.1 GHz) and 1.9 ps (1.25 GHz) against the 1 ps goal where groups load
+leaves of the timing model; and the 1.25 GHz grade's reach in one pin channel
+(26.5 um). The release run itself (`make signoff` from a clean checkout and
+`--release` on both spare configurations) has not been made. Runs r30 and r31
+give the trials and the figures.
 
 ## Status of release 2.0
 
