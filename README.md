@@ -288,6 +288,7 @@ shows the 1.1 GHz grade's base grid before the straps.
 | `constraints/` | SDC by mode (func, shift, mbist) and the flow's SDC |
 | `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
 | `eco/` | the hot-spot straps, a metal-only ECO on the routed database; the frame-counter ECO of release 2.1 (RTL and testbench patches, the difference finder and the ECO script) |
+| `spares/` | the spare cells of release 2.2: the guarded paths, the spare stage, its views and own checks, the spare list and the spare checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and small utilities |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -304,18 +305,25 @@ rebuilds from the committed files.
 * `make ci` is the test command (`.ci/run` calls it; 19 minutes on a clean
   clone of fdda2d0 with an empty HOME and a bare environment, about 3 of them
   for the two ECO configurations' design and bench, which are the only
-  landing check of the patched testbench; on a703611 it took 21 minutes): the model's self-checks, the macro wrapper test, `signoff run
+  landing check of the patched testbench; 24.6 minutes on a clean clone of
+  45e145d, with the spare configurations' lock and design groups and the
+  release 2.1 files check, while other sessions ran beside it): the model's self-checks, the macro wrapper test, `signoff run
   --only lock,design,bench,coverage,mutants`, synthesis through global
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
   every file the 1.1 GHz grade reads is release 1.2's (`check-release-files`,
   with its bad case), the one-cycle reset bench with its bad case, the check
   that every file of release 2.0's 1.25 GHz grade is unchanged
-  (`check-release-files-1250`, with its bad case), the patched design and
-  bench of the ECO configuration (`signoff run --only lock,design,bench`),
-  the counters' unit testbench with its bad case, and then the same function
-  checks, reset bench, flow, equivalence, early sign-off, floorplan check and
-  ECO design and bench for the 1.25 GHz grade (`make GRADE=1250 ci-grade`).
+  (`check-release-files-1250`, with its bad case), that release 2.1's own
+  files, the testbench that its patch changes and the scripts of its build
+  and checks are unchanged, with the commands of its layout, views, sign-off
+  and checks in both grades (`check-release-files-2-1`, with its bad case),
+  the patched design and bench of the ECO configuration (`signoff run --only
+  lock,design,bench`), the spare configuration's lock and design groups, the
+  counters' unit testbench with its bad case, and then the same function
+  checks, reset bench, flow, equivalence, early sign-off, floorplan check,
+  ECO design and bench and spare lock and design for the 1.25 GHz grade
+  (`make GRADE=1250 ci-grade`).
 * `GRADE=1250` on any target below builds or checks the 1.25 GHz grade in
   `build/grade_1250/`; without it every target is that of release 1.2.
 * `make signoff` rebuilds every stage to the GDS, applies the hot-spot ECO to
