@@ -95,3 +95,57 @@ stands 94.6 um from its leaf (the farthest 105.7 um). The buffers'
 wires over 40 um were routed again on M4 to M7 (43 of them), and before that
 the same pin's slew was 103.5 ps. The skew figure counts the spare flops behind their
 buffers, which arrive after every register.
+
+Release 2.1's clock skew
+------------------------
+
+The frame-counter ECO raised the sign-off's clock skew from 23.5 to 35.7 ps
+in the 1.1 GHz grade and from 27.5 to 31.0 ps in the 1.25 GHz grade. The
+figure is the largest spread of the sink arrivals of any clock, mode and
+corner, each arrival the middle of its early and late latency, over every
+register clock pin but the macros'; the ``sink`` lines of each run's
+``timing/MODE/CORNER/sta.tsv`` give it again to 1 fs. These are the sinks
+that set it, read from the r29 release build's sign-off folders
+(``gyulor_pdm-eco``, ``gyulor_pdm-frames``, ``gyulor_pdm_1250``,
+``gyulor_pdm_1250-frames``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - earliest sink, arrival
+     - latest sink, arrival
+   * - 1.1 GHz release 2.0
+     - FF
+     - ``u_polarization.s2_q[14][17]`` 136.913 ps
+     - ``u_line_buffer.read_bank_q[2]`` 160.397 ps
+   * - 1.1 GHz release 2.1
+     - SS
+     - ``u_frame_count.out_head_q`` 236.535 ps
+     - ``u_line_buffer.read_bank_q[2]`` 272.226 ps
+   * - 1.25 GHz release 2.0
+     - FF
+     - ``u_line_buffer.current_word_q[109]`` 130.010 ps
+     - ``u_polarization.tag_q[25][1]`` 157.480 ps
+   * - 1.25 GHz release 2.1
+     - FF
+     - ``u_line_buffer.current_word_q[109]`` 130.021 ps
+     - ``u_frame_count.frames_diff[1]`` 161.015 ps
+
+In the 1.1 GHz grade the late end moved, by 12.2 ps at SS (the old sinks
+alone give 35.5 ps). The leaf of ``read_bank_q[2]``,
+``clknet_leaf_26_core_clk``, is the same before and after, but the net above
+it, ``clknet_5_3__f_core_clk``, gained the ECO's leaf buffers
+``eco_frames_clock_0``, ``_1`` and ``_2`` (each 2.26 fF of input), its fanout
+went from 5 to 8 and its wire from 97.4 to 127.3 um (17.2 to 23.6 fF in the
+sign-off's SPEF). Every leaf under it came later at SS: leaf 26 by 12.2 ps,
+leaves 22, 23 and 25 by 9.8, 7.8 and 5.2 ps. So the new leaf buffers are the
+cause, by the load that they put on the branch above them.
+
+In the 1.25 GHz grade the old sinks alone still give 27.5 ps, and the new
+latest sink is a counter flop, ``frames_diff[1]``, on the ECO's leaf
+``eco_frames_net_428`` behind ``eco_frames_clock_0``. That leaf carries 16
+flops on 73.6 um of wire (12.7 fF), because the flops were placed 26 to 30 um
+from their buffer; its clock slew at TT is 58.0 ps against the limit of 60.
+Here too the new leaf buffers are the cause, through that one long leaf.

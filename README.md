@@ -164,7 +164,7 @@ release 2.1's r29 databases; releases 1.2, 2.0 and 2.1 were not rebuilt).
 | setup func and mbist, SS | goal at most 2 ps under release 2.1 | +31.257 ps | +31.266 ps | +17.013 ps | +17.019 ps |
 | setup shift, SS | the same | +1,545.3 ps | +1,545.4 ps | +1,540.5 ps | +1,540.5 ps |
 | hold, every mode, FF | goal at least +9 ps | +9.866 ps | +9.905 ps | +9.890 ps | +9.890 ps |
-| clock skew (spare flops counted) | 80 ps | 75.9 ps (own check 81.4 ps, open) | 35.7 ps | 81.4 ps | 31.0 ps |
+| clock skew (spare flops counted) | 80 ps | 75.9 ps (own check 81.4 ps, open) | 35.7 ps | 81.4 ps (own check 88.1 ps, open) | 31.0 ps |
 | clock slew at TT | 60 ps | passes | passes | 88.8 ps at 8 spare flop clock pins (open) | passes |
 | power over the sustained stream | (for the drop) | 71.08 mW | 70.41 mW | 81.79 mW | 80.97 mW |
 | worst static drop | 2.4% | 2.29% (16.0 mV) | 2.28% (15.9 mV) | 1.98% (13.8 mV) | 1.96% (13.7 mV) |
@@ -185,8 +185,8 @@ was needed.
 
 Open, and listed in `signoff/pending`: the 1.25 GHz grade's clock slew at the
 spare flops that hang farthest from their leaves; the clock skew, which the
-spare flops behind their buffers set (the own check reads 81.4 ps against 80 in
-the 1.1 GHz grade); the Liberty arcs of the spare views, which move by up to
+spare flops behind their buffers set (the own check reads 81.4 and 88.1 ps
+against 80); the Liberty arcs of the spare views, which move by up to
 6.0 ps (1.1 GHz) and 1.9 ps (1.25 GHz) against the 1 ps goal where groups load
 leaves of the timing model; and the 1.25 GHz grade's reach in one pin channel
 (26.5 um). The release run itself (`make signoff` from a clean checkout and
