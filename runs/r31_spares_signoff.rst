@@ -96,6 +96,67 @@ wires over 40 um were routed again on M4 to M7 (43 of them), and before that
 the same pin's slew was 103.5 ps. The skew figure counts the spare flops behind their
 buffers, which arrive after every register.
 
+Own checks
+----------
+
+``make spares-checks`` on each spare database, after its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.1 GHz spares
+     - 1.25 GHz spares
+   * - reset outputs, memory BIST clean and with faults, utilization, SLVT
+       share, SDC read-back (every mode and corner within 0.2 ps), latency,
+       flat timing
+     - pass
+     - pass, and the grade's parasitics check
+   * - scan shift of all 16 chains, ``spare_*`` left out of the chain check
+     - pass, 1,149 cycles
+     - pass, 1,149 cycles
+   * - the patched testbench on the spare netlist, 12 runs
+     - pass
+     - pass
+   * - two-step proof, spare flops in the netlist
+     - pass (exit 0)
+     - pass (exit 0)
+   * - LEF abstract against release 2.1's
+     - equal
+     - equal
+   * - clock tree at SS, TT and FF
+     - fails at SS: ``core_clk`` skew 81.4 ps against 80
+     - fails at SS: ``core_clk`` skew 88.1 ps, insertion up to 335.5 ps
+       against 350
+   * - Liberty arcs within 1 ps of release 2.1's
+     - fails: 383, 354 and 332 arc tables at SS, TT and FF, up to 6.0 ps
+     - fails: 320, 194 and 129, up to 2.2 ps
+   * - spare checks: reach, mix, ties, leaves, wiring
+     - pass; worst reach 24.89 um
+     - reach fails: 127 logic cells over 25 um, the worst 27.32 um
+       (``rebuffer3146`` to ``spare_g69_flop0``); the rest pass
+
+``make spares-checks-bad`` rejected every bad case on the 1.1 GHz database:
+the grade's own bad cases, the scan shift of a cut chain and with a start
+flop in no chain, the patched testbench and the proof with one gate changed,
+the abstract with one pin moved, the Liberty with one arc 2 ps later, and the
+spare checks' twelve bad cases (a group removed, a cell missing, an excluded
+cell, a tie of 17 inputs, a connected output, a flop on another leaf, a leaf
+of two groups, a start register or another group's flop behind a spare clock
+buffer, a clock buffer of another cell, a start wire moved).
+
+Open
+----
+
+Release 2.2 is not signed off: the 1.25 GHz configuration misses the clock
+slew limit, the clock-tree check misses its skew limit in both grades, the
+Liberty arcs move by more than 1 ps where groups load leaves of the timing
+model, and the 1.25 GHz grade's reach misses in one pin channel. Each stands
+in ``signoff/pending``. All four come from groups far from a clock leaf with
+room: their flops take the clock through one buffer and a long wire, and
+they arrive late. A second buffer on such wires, and a third point in that
+channel, are the next attempts. The release run has not been made.
+
 Release 2.1's clock skew
 ------------------------
 

@@ -171,7 +171,7 @@ release 2.1's r29 databases; releases 1.2, 2.0 and 2.1 were not rebuilt).
 | cells added (stage), start cells moved | none moved | 1,629, 0 | | 1,610, 0 | |
 | start nets routed again (chosen leaves) | recorded | 82 | | 81 | |
 | spare count and area share | under 2% | 1,558 spares, 71 clock buffers, 1.91% | | 1,539 spares, 71 clock buffers, 1.88% | |
-| worst reach, logic cell to a spare of each type | 25 um | 24.9 um | | 26.5 um, 108 cells over (open) | |
+| worst reach, logic cell to a spare of each type | 25 um | 24.9 um | | 27.3 um, 127 cells over (open) | |
 
 Closed for release 2.2 so far: the stage and its make rules, the guarded
 paths of every mode and corner, the sign-off configurations
@@ -187,9 +187,9 @@ Open, and listed in `signoff/pending`: the 1.25 GHz grade's clock slew at the
 spare flops that hang farthest from their leaves; the clock skew, which the
 spare flops behind their buffers set (the own check reads 81.4 and 88.1 ps
 against 80); the Liberty arcs of the spare views, which move by up to
-6.0 ps (1.1 GHz) and 1.9 ps (1.25 GHz) against the 1 ps goal where groups load
+6.0 ps (1.1 GHz) and 2.2 ps (1.25 GHz) against the 1 ps goal where groups load
 leaves of the timing model; and the 1.25 GHz grade's reach in one pin channel
-(26.5 um). The release run itself (`make signoff` from a clean checkout and
+(27.3 um). The release run itself (`make signoff` from a clean checkout and
 `--release` on both spare configurations) has not been made. Runs r30 and r31
 give the trials and the figures.
 
