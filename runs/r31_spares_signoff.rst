@@ -136,14 +136,16 @@ Own checks
      - reach fails: 127 logic cells over 25 um, the worst 27.32 um
        (``rebuffer3146`` to ``spare_g69_flop0``); the rest pass
 
-``make spares-checks-bad`` rejected every bad case on the 1.1 GHz database:
+``make spares-checks-bad`` rejected every bad case on both spare databases:
 the grade's own bad cases, the scan shift of a cut chain and with a start
 flop in no chain, the patched testbench and the proof with one gate changed,
 the abstract with one pin moved, the Liberty with one arc 2 ps later, and the
 spare checks' twelve bad cases (a group removed, a cell missing, an excluded
 cell, a tie of 17 inputs, a connected output, a flop on another leaf, a leaf
 of two groups, a start register or another group's flop behind a spare clock
-buffer, a clock buffer of another cell, a start wire moved).
+buffer, a clock buffer of another cell, a start wire moved). On the 1.25 GHz
+database the reach bad case proves less, since the database itself already
+fails reach: the rejection looks only for the check's FAIL line.
 
 Open
 ----
