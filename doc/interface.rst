@@ -290,10 +290,16 @@ degrees.
 * while the output FIFO is full (output back-pressure),
 * while a start of frame waits for the previous frame's flush because its width
   differs from the previous frame's,
+* for one cycle at a start of frame that joins a flush on the second beat of a
+  word or changes the width, while the input queue still holds a beat left by
+  an earlier such start, a beat dropped as ``NO_SOF`` or output back-pressure
+  (with a beat offered in every cycle since),
 * while the core is in reset or running memory BIST (``test_mbist_en`` at 1).
 
 ``s_axis_tready`` never depends combinationally on ``s_axis_tvalid`` or
-``m_axis_tready``.
+``m_axis_tready``. Each such start costs the engine one cycle, which the
+three-entry input queue absorbs, and each idle input cycle gives one back, so
+well-formed input without back-pressure never sees the third case.
 
 The configuration (``WIDTH``, ``HEIGHT``, ``BORDER``, ``FLAT_THRESHOLD``,
 ``DOLP_THRESHOLD``) is sampled from the registers when the start-of-frame beat
@@ -332,12 +338,16 @@ is checked but never used for alignment.
        outside 4 to 4,096, at start of frame
      - clamped into range, width rounded down to a multiple of 4
      - ``CLAMPED``
-   * - next frame has no beat to give for more than ``FLUSH_TIMEOUT``
-       consecutive cycles while it runs in step with the previous frame's
-       flush (cycles stalled by output back-pressure do not count)
+   * - next frame runs in step with the previous frame's flush, and for more
+       than ``FLUSH_TIMEOUT`` consecutive cycles the input queue holds no beat
+       of it (a cycle stalled by output back-pressure is not counted and does
+       not end the pause). At the pins the pause runs one cycle later for each
+       beat still queued: one after a start that waited for a word boundary,
+       up to two after output back-pressure.
      - the flush goes on alone and finishes the previous frame, the paused
-       frame is abandoned (its later beats are dropped without ``NO_SOF`` up
-       to the next beat with ``tuser``, and it gives no results)
+       frame is abandoned (its later beats are dropped without ``NO_SOF``,
+       their ``tlast`` unchecked, up to the next beat with ``tuser``, and it
+       gives no results)
      - ``ABORTED``
 
 A frame ends after its last counted beat, whatever ``tlast`` says. A frame is
@@ -408,8 +418,8 @@ Register map
 The register port is AXI4-Lite with 32-bit data and an 8-bit byte address.
 Bits outside a register's fields read 0.
 Write address and write data are accepted independently, in either order, one
-of each outstanding. The write response follows the cycle after both are
-held. A read is accepted when no read response is pending, and its data follow
+of each outstanding. ``s_axil_bvalid`` rises on the ``lite_clk`` edge after the
+one that accepts the later of the address and the data. A read is accepted when no read response is pending, and its data follow
 one cycle later. ``wstrb`` selects bytes of a writable register. An address not
 in the table reads 0 and ignores writes, with response ``SLVERR`` (2). Every
 other access answers ``OKAY`` (0).
@@ -515,7 +525,8 @@ every beat with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tuser`` all
 high on an edge. Both wrap from 65,535 to 0.
 
 Input minus output, modulo 65,536, is the number of frames in flight or lost
-inside the block. A frame lost to a core reset stays counted on the input side
+inside the block, plus the beats with ``tuser`` inside a frame (``SOF_MID``),
+which count as start beats too. A frame lost to a core reset stays counted on the input side
 only. A frame that the sensor receiver drops while ``s_axis_tready`` is low
 never reaches the block and is not counted.
 
@@ -535,15 +546,15 @@ never reaches the block and is not counted.
 The lags are the same in both grades. A read returns the counts as they stand
 just before the edge that accepts the read.
 
-Frames in flight. While frames stream, input minus output is 1 from the
-frame's input start beat until its output start beat has been counted. Without
+Frames in flight. While frames stream, each frame adds 1 to input minus output
+from its input start beat until its output start beat has been counted. Without
 back-pressure the output start beat is taken at most ``3 * WIDTH / 2 + 64``
 cycles after the input start beat (the latency limit under "Output stream"), so
 a read accepted from 2 to ``3 * WIDTH / 2 + 66`` ``core_clk`` cycles after the
-input start beat may read 1 more than before the frame. A frame's input start
-beat comes at least four lines after the previous one, and the latency is
-under four lines, so without back-pressure the difference never reads more
-than 1. Back-pressure holds the output start beat and lengthens the window.
+input start beat may read 1 more than before the frame. Frames start at least
+``2 * WIDTH`` cycles apart, so without back-pressure the difference reads at
+most 1 from a width of 132 up, at most 2 from 28 to 128, and at most 3 from 16
+to 24. Back-pressure holds the output start beat and lengthens the window.
 
 Clear. A write of 1 to ``CONTROL[1]`` clears the counts while keeping the
 frames in flight: the input count becomes input minus output and the output
@@ -609,8 +620,11 @@ Raising ``test_mbist_en`` while the core is idle starts March C- on all twelve
 macros in parallel, first with an all-zero background and then with a
 checkerboard (0x5555... on even addresses, 0xAAAA... on odd). The pixel engine
 is held while ``test_mbist_en`` is 1: ``s_axis_tready`` is low from the third
-``core_clk`` edge after ``test_mbist_en`` rises, and no beat is taken until
-after it falls. ``m_axis_tvalid`` stays low, since the engine must be idle, with
+``core_clk`` edge after ``test_mbist_en`` rises (or after the core's
+synchronized reset ends with ``test_mbist_en`` at 1) until the third edge after
+``test_mbist_en`` falls, and beats taken before then wait in the input queue
+until BIST has ended. A core reset stops BIST, and if ``test_mbist_en`` is
+still 1 when the reset ends, BIST starts again from the beginning. ``m_axis_tvalid`` stays low, since the engine must be idle, with
 its output drained, when BIST starts. BIST does not check that it is. ``test_mbist_done`` rises when both passes are over (5,120 operations
 and a few cycles of pipeline) and stays high, together with
 ``test_mbist_fail`` and the fail map in ``STATUS``, until ``test_mbist_en``

@@ -318,7 +318,7 @@ by a vectoring CORDIC on integers:
 The angle is 0 where ``S0 = 0``, where ``S1 = S2 = 0``, and where ``degree <
 DOLP_THRESHOLD``. The CORDIC loses accuracy on short vectors, since ``x >> i``
 becomes 0 in the late steps: the angle is within 1.5 codes of the exact value
-where ``S1 * S1 + S2 * S2`` is at least 4,096, within 3 codes from 256, and
+where ``S1 * S1 + S2 * S2`` is at least 4,096, within 3.1 codes from 256, and
 within 25 codes below that (``S1 = 1, S2 = 0`` gives 25). Such pixels carry a
 degree near 0, and ``DOLP_THRESHOLD`` is the means to suppress their angle.
 
@@ -385,10 +385,11 @@ cycle of the flush. If its sampled width equals the flushing frame's, it joins
 at the next word boundary (at most one beat later, which the input queue
 absorbs), and from then on each of its beats is also a flush beat: it reads the
 old frame's lines for the flush output and writes the new frame's pixels. The
-flush then advances only on the new frame's beats. If the new frame pauses
-longer than ``FLUSH_TIMEOUT`` cycles in this state, it is abandoned and the
-flush goes on alone. A start of frame whose width differs waits in the input
-queue until the flush ends.
+flush then advances only on the new frame's beats. If the input queue holds
+no beat of the new frame for more than ``FLUSH_TIMEOUT`` counted cycles in this
+state, it is abandoned and the flush goes on alone. A cycle stalled by output
+back-pressure is not counted and does not end the pause. A start of frame
+whose width differs waits in the input queue until the flush ends.
 
 The border codes of each output pair come from its own frame's row and column
 counts, and its configuration from its own frame's sampled set. The sampled

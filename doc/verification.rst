@@ -416,7 +416,8 @@ These were found by the mutation check or by reading, and are not covered.
   low under every reset of the minimum length. The locked bench lacks a test
   with a one-cycle core reset during a stall, which ``make check-reset-cycle``
   adds (see above).
-* ``FLUSH_TIMEOUT`` counts cycles inside the engine, and a frame joining a
-  flush may leave one beat in the input queue, so at the pins the abort edge is
-  known to within one cycle; the bench tests a pause of exactly the timeout
-  and one two cycles longer.
+* ``FLUSH_TIMEOUT`` counts the cycles in which the input queue holds no beat of
+  the paused frame, so at the pins the pause runs one cycle later for each beat
+  still queued (interface document, "Malformed input"). The locked bench tests
+  a pause of exactly the timeout and one two cycles longer, which holds for
+  every start that leaves at most one beat queued.
