@@ -111,7 +111,7 @@ ifeq ($(GRADE),1100)
 ci: model-test sram-wrapper-test function-checks check-reset-cycle check-reset-cycle-bad ci-flow early-check check-floorplan-bad \
   check-release-files check-release-files-bad check-release-files-1250 check-release-files-1250-bad \
   check-release-files-2-1 check-release-files-2-1-bad frames-function-checks check-frame-count check-frame-count-bad \
-  spares-function-checks
+  fixes-function-checks spares-function-checks
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: all landing checks passed"
 else
@@ -119,7 +119,8 @@ ci: ci-grade
 endif
 
 .PHONY: ci-grade
-ci-grade: function-checks check-reset-cycle ci-flow early-check frames-function-checks spares-function-checks
+ci-grade: function-checks check-reset-cycle ci-flow early-check frames-function-checks fixes-function-checks \
+  spares-function-checks
 	@echo "ci: landing checks of the $(GRADE) MHz grade passed"
 
 model-test:
@@ -1033,17 +1034,18 @@ power-virus-compare:
 
 # Sign-off: every stage to GDS, the hot-spot ECO, the hand-off views, the sign-off command's whole
 # run on the block as the flow builds it and on the hand-off database, and the project's own checks
-# on the hand-off database, then the frame-counter ECO of release 2.1 and the spare cells of
-# release 2.2, each with its sign-off and its own checks. Misses stand in signoff/pending. The 1.1 GHz grade's make signoff runs the 1.25 GHz
-# grade's beside its own, each on the router's eight threads, so the release run ends within about
-# three hours.
+# on the hand-off database, then the frame-counter ECO of release 2.1 and the fix ECO of release
+# 2.3, each with its sign-off and its own checks. Misses stand in signoff/pending. The 1.1 GHz
+# grade's make signoff runs the 1.25 GHz grade's beside its own, each on the router's eight
+# threads, so the release run ends within about three hours. The spare cells of release 2.2, which
+# is in development on release 2.1's databases, are signed off apart (make signoff-spares).
 SIGNOFF_ECO_CONFIG := signoff/gyulor_pdm_eco.toml
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-block signoff-handoff signoff-frames signoff-stream signoff-grade-stream
+.PHONY: signoff signoff-block signoff-handoff signoff-frames signoff-fixes signoff-stream signoff-grade-stream
 ifeq ($(GRADE),1100)
 # The patched sources and the macro's view serve both streams, so they are made first
-signoff: frames-sources $(MACRO_POWER_VIEW)
+signoff: frames-sources fixes-sources $(MACRO_POWER_VIEW)
 	@$(MAKE) --no-print-directory --output-sync=line -k -j 2 signoff-stream signoff-grade-stream
 
 signoff-stream: signoff-layout handoff views
@@ -1052,7 +1054,7 @@ signoff-stream: signoff-layout handoff views
 	  $(MAKE) --no-print-directory signoff-handoff || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-frames || status=1; \
-	  $(MAKE) --no-print-directory signoff-spares || status=1; \
+	  $(MAKE) --no-print-directory signoff-fixes || status=1; \
 	  exit $$status
 
 signoff-grade-stream:
@@ -1069,7 +1071,7 @@ signoff: signoff-layout views
 	  $(MAKE) --no-print-directory signoff-block || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-frames || status=1; \
-	  $(MAKE) --no-print-directory signoff-spares || status=1; \
+	  $(MAKE) --no-print-directory signoff-fixes || status=1; \
 	  exit $$status
 
 signoff-block: signoff-layout
@@ -1078,8 +1080,15 @@ signoff-block: signoff-layout
 signoff-handoff: signoff-block
 endif
 
-# The ECO of release 2.1 on the grade's hand-off database: its sign-off, then its own checks, whose
-# SDC read-back compares with that sign-off's report
+# The ECO of release 2.1 on the grade's hand-off database, and the fix ECO of release 2.3 on that
+# ECO's database: each sign-off, then its own checks, whose SDC read-back compares with that
+# sign-off's report
+signoff-fixes:
+	@status=0; \
+	  $(MAKE) --no-print-directory fixes-signoff || status=1; \
+	  $(MAKE) --no-print-directory fixes-checks || status=1; \
+	  exit $$status
+
 signoff-frames:
 	@status=0; \
 	  $(MAKE) --no-print-directory frames-signoff || status=1; \
@@ -1362,6 +1371,9 @@ frames-picture: $(FRAMES_RESULTS)/final.def
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(FRAMES_RESULTS)/final.def --start-def $(HANDOFF_RESULTS)/final.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --title '$(GRADE) MHz ECO, $(PICTURE_TITLE)' \
 	  --out $(FRAMES)/pictures/eco_small.png
+
+# Fix ECO of release 2.3
+include eco/fixes.mk
 
 # Spare cells of release 2.2
 include spares/spares.mk
