@@ -620,3 +620,75 @@ lengths and the tester's patterns are release 2.1's. A fault model of the
 chip sees the unused spares as untestable logic. A fix that uses a spare flop
 adds it to the end of a chain, and the patterns of that chain change with
 it.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the flush abort under output back-pressure, the live read
+of ``FLUSH_TIMEOUT`` and the parity injection arm across resets, and times
+``test_mbist_en`` at speed, in both grades, as a functional ECO on their
+release 2.1 databases (the specification, section "Fixes (release 2.3)"). It
+replaces release 2.1 as the hand-off. The ECO puts new cells on free sites, so
+the base layers differ from release 2.1's, and none of the spare cells of
+release 2.2 are in it. The ``ID`` register still reads revision 0x02, so
+software cannot tell release 2.3 from release 2.1. For the chip:
+
+Pins and abstract. The outline, the pins and the LEF abstract are release
+2.1's, which ``make check-fixes-lef`` holds byte for byte in each grade (run
+r32).
+
+Timing model. The functional mode now times ``test_mbist_en`` at ``core_clk``
+with the test pins' budget of 40% of the period, so each Liberty model gains a
+setup and a hold check of the pin against ``core_clk``. The pin reaches the 36
+registers of the BIST controller, with +144.7 ps of setup slack at SS and
++70.0 ps of hold slack at FF in the 1.1 GHz grade and +123.7 and +59.4 ps in
+the 1.25 GHz grade (``make check-bist-request``, run r32). The chip must time
+the pin as an ordinary ``core_clk`` input. The new read path of ``CONTROL[8]``
+and the taps that the ECO puts on start nets move some arcs against release
+2.1's model at SS (``scripts/compare_liberty.py`` on the views of run r32,
+largest change in ps, 1.1 GHz and 1.25 GHz grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - 1.1 GHz
+     - 1.25 GHz
+   * - ``s_axil_araddr``, ``s_axil_arvalid``
+     - setup and hold
+     - 21.5
+     - 14.6
+   * - ``s_axil_rdata``
+     - clock to output
+     - 9.4, and one table of ``s_axil_rdata[8]`` changes its shape
+     - 6.8, and one table of ``s_axil_rdata[13]`` changes its shape
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - setup, hold, clock to output
+     - under 1
+     - 1.4
+   * - ``s_axis_tuser``
+     - setup
+     - under 1
+     - 6.4
+   * - ``test_scan_in``, ``test_scan_out``
+     - setup, hold, clock to output
+     - 8.2
+     - 5.9
+   * - ``test_mbist_done``
+     - clock to output
+     - under 1
+     - 1.7
+
+The sign-off meets every port budget of the specification with these arcs
+(run r32).
+
+Test. The ECO removes one flop from scan chain 1, which now holds 875 flops in
+each grade. Each scan flop passes its inverted output on, so the chain's
+output no longer inverts as it did, and that chain's patterns change. Every
+other chain keeps its flops and order. The flop that the new
+``inject_done_q`` takes over keeps its place in chain 1.
+
+Views. ``make fixes-views`` writes each grade's views to
+``build/fixes/views`` and ``build/grade_1250/fixes/views``, under the same
+names as release 2.1's.

@@ -238,7 +238,8 @@ has an asynchronous reset.
    * - ``lite_rst_n``
      - 4 ``lite_clk`` cycles (8 ``core_clk`` cycles)
      - register file: configuration registers return to their reset values,
-       the AXI4-Lite channels return to idle, both frame counts return to 0
+       a pending parity injection (``CONTROL[8]``) is disarmed, the AXI4-Lite
+       channels return to idle, both frame counts return to 0
 
 The four cycles are two for the synchronizer, one for the synchronous reset to
 act and one of margin. The line buffer macros are not cleared by any reset.
@@ -260,8 +261,10 @@ A reset of one domain alone:
   output. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second
   ``core_clk`` edge after the pin falls until two edges after it rises. The
   configuration registers keep their values. The error flags and parity
-  counters read 0 after the reset. The frame counts keep their values, so a
-  frame abandoned by the reset stays counted on the input side only. The
+  counters read 0 after the reset. A pending parity injection stays armed and
+  acts on the first frame after the reset, also when its write completed while
+  the core was in reset. The frame counts keep their values, so a frame
+  abandoned by the reset stays counted on the input side only. The
   first beat after the reset must carry ``s_axis_tuser``, otherwise it is
   dropped as described under "Malformed input".
 * ``lite_rst_n`` alone. The configuration registers return to their reset
@@ -437,14 +440,15 @@ other access answers ``OKAY`` (0).
      - RO
      - 0x47504402
      - block identifier; ``[7:0]`` is the revision, 0x02 from release 2.1
-       (0x01 in releases 1.2 and 2.0)
+       (0x01 in releases 1.2 and 2.0). Release 2.3 keeps 0x02, so software
+       cannot tell it from release 2.1 by this register
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
      - ``[0]`` clear parity counters (write 1, reads 0); ``[1]`` clear the
        frame counts (write 1, reads 0); ``[8]`` parity injection armed (write 1
-       to arm, reads 1 until it has acted)
+       to arm, reads 1 until the core has acted on it)
    * - 0x08
      - ``WIDTH``
      - RW
@@ -589,10 +593,15 @@ Requests that meet
   counter reads 0 afterwards (the clear wins).
 * Parity injection. Writing ``CONTROL[8]`` arms the injection. The next word
   that the line buffer writes with pixels of an open frame is written with the
-  parity bit of its four newest pixels inverted, and the arm bit clears. Each
+  parity bit of its four newest pixels inverted, and the arm bit clears on the
+  first ``lite_clk`` edge after the ``core_clk`` edge on which the line buffer
+  takes that word into its write register, one or two ``core_clk`` cycles
+  later, so a read accepted on that edge still returns 1. Each
   later read of that word that is checked counts one error in the counter of
   the slot where the injected line then is (slot 0 on the next line, up to slot
-  5). Writing ``CONTROL[8]`` while armed keeps it armed once.
+  5). Writing ``CONTROL[8]`` while armed keeps it armed once, and a write that
+  takes effect on the edge on which the arm clears counts as a write while
+  armed, so it arms nothing.
 * Register writes during a frame: the frame uses the values sampled at its
   start. Two frames in flight never share a sampled configuration.
 * A clear of the frame counts on the edge on which a beat is counted: an input

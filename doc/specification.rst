@@ -1655,6 +1655,122 @@ found and what changed:
      - 26.0 and 10.5 ps, both unchanged
      - 18.8 and 10.0 ps, both unchanged
 
+Fixes (release 2.3)
+-------------------
+
+Release 2.3 mends three defects of the function and one of its sign-off, in
+both grades, as a functional ECO on each grade's release 2.1 database. The
+outline, the pins, the LEF abstract, the supply and the place of every start
+cell that the ECO keeps stay as they are. Three patches take release 2.1's
+patched copy a step further in ``build/fixes/source`` (``make
+fixes-sources``): ``eco/fixes_rtl.patch`` for the RTL, ``eco/fixes_tb.patch``
+for the tests and ``eco/fixes_constraints.patch`` for the functional mode's
+constraints, which the ECO's views, sign-off and own checks read.
+
+Release 2.3 replaces release 2.1 as the hand-off of each grade. The ECO puts
+new cells on free sites, so its base layers differ from release 2.1's and it
+needs a base tapeout of its own. It carries none of the spare cells of release
+2.2, which are in development on release 2.1's databases and not signed off.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - holds
+   * - ``u_line_buffer.pause_low_q``, ``pause_high_q``
+     - ``core_clk``
+     - the count of the current pause, 16 bits, saturating
+   * - ``u_regfile.inject_arm``
+     - ``lite_clk``
+     - the pending parity injection, which ``CONTROL[8]`` reads
+   * - ``u_line_buffer.inject_done_q``
+     - ``core_clk``
+     - that the core has written the injected word for the pending arm
+
+Pause count. We count up the cycles of a pause in which the engine advances:
+an advancing cycle that is no pause cycle clears the count, and a stalled cycle
+holds it, so output back-pressure neither counts nor ends the pause. A frame is
+abandoned in an advancing pause cycle in which the count has reached the live
+``FLUSH_TIMEOUT`` (not 0). Without stalls that gives the timing of release
+2.1, so a pause of exactly ``FLUSH_TIMEOUT`` cycles at the queue head keeps
+the frame. The compare starts at a ``lite_clk`` register and ends at
+``input_open_q``, ``discard_q`` and the ``ABORTED`` flag, so it is written as
+a tree of greater and equal terms. Synthesis built a plain compare as a ripple
+chain.
+
+Injection arm. The arm is register port state: a write of 1 to ``CONTROL[8]``
+sets it, and the register port's reset and the core's report clear it. The
+core injects while the arm is set and ``inject_done_q`` is clear.
+``inject_done_q`` is set on the injecting write-back and holds until the arm
+has fallen, so a core event between two ``lite_clk`` edges is never lost. It
+has no core reset, because a core reset between the injection and the
+``lite_clk`` edge that clears the arm would let the same arm inject twice, and
+the register port's reset clears it through the arm within one cycle. A
+write-back in a core reset cycle does not reach the macros and does not count.
+The report wins over a write of ``CONTROL[8]`` on the same edge, since the
+core must see the arm fall before a new one. The other requests from the
+register port to the core (the parity clear, the frame count clear and the
+``ERRORS`` clear) act on state that a core reset clears itself, or on the
+frame counts, whose clear acts as it would alone.
+
+Constraints. The functional mode no longer holds ``test_mbist_en`` at 0, so
+both edges of the pin are timed at ``core_clk`` into the BIST controller's 36
+registers with the test pins' budget, and the views' timing models carry its
+setup and hold check. The mbist mode still holds the pin at 1, as during a
+March run.
+
+ECO script
+~~~~~~~~~~
+
+``make fixes`` runs the ECO of a grade as stages of its own, from the grade's
+rebuilt release 2.1 database:
+
+#. ``fixes_synth`` synthesizes the patched RTL with the block's own synthesis
+   script.
+#. ``eco/fixes_changes.py`` finds the difference. Registers are matched by
+   name. Both netlists are simulated over 16,384 random values of every
+   register, macro output and port, and a register whose next state differs
+   is a changed register. The outputs, macro inputs and clock gate inputs must
+   be the same in both, or the script stops. The input cone of each changed or
+   new register is taken from the patched netlist back to nets that the start
+   netlist already has, found by their values (a net that the random values
+   leave constant, such as a wide AND, is never matched). A new register takes
+   the flop of a removed register on the same ungated clock, so that no clock
+   net gains a sink, and keeps its place in the scan chain. A removed flop
+   that no new register takes leaves its chain, and the next scan input takes
+   the net that fed it. Start cells whose outputs then reach no load are
+   removed.
+#. The same script puts a buffer or inverter beside the driver of each start
+   net that the new cells read, so that the start net gains one pin and no
+   wire, except the old input net of a changed register, which loses that
+   register. Each new cell is placed at the weighted mean of its connections,
+   a start cell weighing four times a new neighbour. As a check, the start
+   netlist with the changes is simulated with another seed and must match the
+   patched netlist at every register input, output and macro pin.
+#. ``eco/fixes.tcl`` removes the dead cells, adds the new ones, legalizes them
+   with every start cell locked, routes the changed nets and repairs them, as
+   the release 2.1 ECO does, with the same guard of the worst scan shift
+   paths. The reused flop then takes the new register's name.
+#. ``eco/frozen_except.py`` (``make fixes-except``) writes the removed cells
+   and the renamed flop into the ``[frozen]`` exceptions of the grade's
+   configuration, ``signoff/gyulor_pdm_fixes.toml`` or
+   ``signoff/gyulor_pdm_1250_fixes.toml``. A stale list fails the sign-off's
+   frozen check.
+
+The configurations have the grades' own limits and goals of release 2.1's
+figures (run r29) less 2 ps of setup in every mode, and at least 9 ps of hold.
+Their own checks are the grade's own checks on the ECO database, the two-step
+proof of the ECO netlist against the patched RTL, the LEF abstract against
+release 2.1's (``make fixes-checks``) and ``make check-bist-request``, which
+times both edges of ``test_mbist_en`` at ``core_clk`` at SS and FF on the
+views' netlist and parasitics and finds the pin's check in the timing models.
+Its bad case reads release 2.1's functional constraints, in which no path
+starts at the pin.
+
 Power-virus workload
 --------------------
 

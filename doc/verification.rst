@@ -392,6 +392,66 @@ twice, once for the chain cut of ``tests/cases/scan_shift_bad``, which gives
 wrong bits, and once for the same start flop left out of the chain file,
 which must show as a scan flop in no chain.
 
+Fixes (release 2.3)
+-------------------
+
+``make fixes-sources`` applies ``eco/fixes_tb.patch`` to the copy of the
+release 2.1 patched bench, and the fix configurations (``design_fixes.json``
+and ``design_1250_fixes.json``) run it on the patched RTL. The patch adds
+``tb/gpdm_tb_fixes.svh`` and calls its sequences at the end of two runs. It
+changes no earlier test, since none failed on the patched RTL. Each pause case
+sends frame F (``bright_a0``, 16 x 8) and frame G (``bright_a45``, the same
+configuration) two idle cycles after F's last beat, so that G joins F's flush.
+A frame that must be abandoned is posted with no output, so any result of it
+is an error, and a clean frame follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the patch adds
+   * - ``test=malformed``
+     - FLUSH_TIMEOUT 20 and a pause of 120 cycles after 6 beats with
+       ``m_axis_tready`` low for the whole pause (``ERRORS`` read at pause
+       cycle 60 while stalled, both frames in full); FLUSH_TIMEOUT 40 and a
+       pause of 150 cycles with ``m_axis_tready`` low in cycles 4 to 133 (G
+       kept) and in cycles 14 to 119 (G abandoned, though each part of the
+       pause alone is under 40); FLUSH_TIMEOUT written in a pause of 400
+       cycles, its write response rising at pause cycle 104 (1,000 to 20 and
+       1,000 to 150, abandoned), 8 (30 to 1,000, kept) and 34 (60 to 0, kept),
+       with ``ERRORS`` read before and after the point where each abort must
+       fall
+   * - ``test=parity``
+     - ``CONTROL[8]`` written with the engine idle, then a core reset of 5
+       cycles, and a core reset that falls 5 to -2 cycles before the write's
+       response (every lead from 0 to 4 must be hit): ``CONTROL`` reads 0x100
+       until the frame's start beat and 0 within 16 cycles of it, and every
+       ``PARITY_COUNTn`` reads exactly 1; and a register port reset of 4, 5
+       and 6 ``lite_clk`` cycles after the write: ``CONTROL`` reads 0 and every
+       ``PARITY_COUNTn`` stays 0
+
+On release 2.1's RTL with the patched bench, ``test=malformed`` fails with 2
+errors and ``test=parity`` with 85, and the other ten runs pass. Each case was
+also run alone in a copy of the bench, and each failed on release 2.1's RTL
+with the message of its check, except the write of 0 at cycle 34, which
+release 2.1 already kept. On the patched RTL all twelve runs pass, in the
+four-state simulator and in Verilator. ``test=malformed`` now takes 6,703
+cycles and ``test=parity`` 5,263, well within their 60,000-cycle limits.
+
+The stall cases have margins of 10 to 14 cycles: a sweep of the end of the
+stall on the patched RTL moves the kept case to abandoned only when
+``m_axis_tready`` rises before about cycle 120, and the abandoned case to kept
+only when it stays low until about cycle 132. The number of stalled cycles is
+not visible at the pins, so these cases rest on the margins and on a check
+that a result is still held when ``m_axis_tready`` rises.
+
+``make check-bist-request`` (in ``make fixes-checks``) times ``test_mbist_en``
+at ``core_clk`` on the ECO's views, setup at SS and hold at FF, from each edge
+of the pin, and fails where no path starts at it, where one ends at another
+clock, where a slack is negative, or where the corner's timing model lacks the
+pin's check. Its bad case (``make check-bist-request-bad``) reads release
+2.1's functional constraints and must be rejected.
+
 Known weaknesses
 ----------------
 
@@ -421,3 +481,10 @@ These were found by the mutation check or by reading, and are not covered.
   still queued (interface document, "Malformed input"). The locked bench tests
   a pause of exactly the timeout and one two cycles longer, which holds for
   every start that leaves at most one beat queued.
+* The release 2.3 bench bounds the moment of an abort through ``ERRORS``
+  reads a few cycles apart, and the clear of ``CONTROL[8]`` within 16 cycles
+  of the start beat, not to the cycle. The write response of ``FLUSH_TIMEOUT``
+  may land one cycle either side of its target, because of the phase of
+  ``lite_clk``, and the bench checks that it is within one.
+* The parity arm cases use ``w24_h6`` (24 x 6), since no 16 x 6 case exists.
+  The injected line still passes slots 0 to 5, slot 5 during the flush.

@@ -425,3 +425,16 @@ Table of runs
      - 0
      - 0
      - r31_spares_signoff.rst
+   * - r32
+     - 83d275f, 31fd011 and the working trees around them (development
+       build), both grades
+     - fix ECO on the release 2.1 databases, views, sign-off (1.25 GHz with
+       --record), own checks of the 1.1 GHz ECO database
+     - fixes 50,180; 50,083
+     - 9,645; 9,700
+     - fixes +31.3; +17.2 (shift +1,545.2; +1,542.0)
+     - 0
+     - fixes +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r32_fixes_development.rst

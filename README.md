@@ -15,7 +15,10 @@ counts (`FRAME_COUNT`) to both grades as a functional ECO on their release
 2.0 hand-off databases, with the outline, pins, LEF abstract and placement
 kept. Release 2.2, in development and not signed off, adds spare cells to both
 grades' release 2.1 databases for metal-only fixes after the chip's base
-layers are made.
+layers are made. Release 2.3 mends the flush abort under output
+back-pressure, the live read of `FLUSH_TIMEOUT` and the parity injection arm
+across resets, and times `test_mbist_en` at speed, as a functional ECO on both
+grades' release 2.1 databases.
 
 <img src="runs/r17_placement_small.png" alt="placement of the hand-off layout by unit" width="240">
 
@@ -49,6 +52,7 @@ they serve.
 | 2.1 (first run, not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
 | 2.1 | c95022c | r29 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, 30 checks each; every own check of both ECO databases passes | the ECO keeps its new wires and cells off the worst scan shift paths |
 | 2.2 (development, not released) | f152988 | r31 | no release run; development sign-off: 1.1 GHz spares SIGNOFF PASS, 29 checks, 1.25 GHz spares SIGNOFF FAIL on clock slew at 8 spare flop clock pins; own checks open (skew, Liberty arcs, reach at 1.25 GHz) | spare cells in both grades' release 2.1 databases |
+| 2.3 (development, no release run yet) | 31fd011 | r32 | no release run; development sign-off: 1.1 GHz fixes 29 checks passed (`record` not yet written), 1.25 GHz fixes SIGNOFF PASS, 29 checks | the flush pause count, the parity injection arm and `test_mbist_en` timed at speed, as a functional ECO on both grades' release 2.1 databases |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
@@ -142,6 +146,58 @@ the integration notes (which list the Liberty arcs that moved), the review
 rows F1 to F9, and the sign-off of both ECO configurations. The bad cases of
 the ECO databases' own checks were all rejected on the r29 databases (`make
 frames-checks-bad`). Nothing of release 2.1 is open.
+
+## Release 2.3: fixes
+
+**Release 2.3 has no release run yet.** The figures below come from the
+development runs r32 (commits 83d275f and 31fd011, in the development build
+folder, after rebuilding both grades' release 2.1 databases). Three patches
+of `eco/` take release 2.1's patched copy of the RTL, the testbench and the
+constraints a step further (`make fixes-sources`), and `make fixes` runs the
+ECO on each grade's release 2.1 database (specification, section "Fixes
+(release 2.3)"):
+
+* The pause of a frame running in step with a flush is counted in advancing
+  cycles only, so output back-pressure neither counts nor ends it, and the
+  count is compared with the live `FLUSH_TIMEOUT` in every cycle.
+* The parity injection arm is register port state: the register port's reset
+  disarms it, a core reset keeps it, and a write that meets a core reset is
+  no longer lost.
+* The functional mode times both edges of `test_mbist_en` at `core_clk`, and
+  the views' timing models carry its check.
+
+<img src="runs/r32_fixes_1100.png" alt="fix ECO, 1.1 GHz grade" width="200"> <img src="runs/r32_fixes_1250.png" alt="fix ECO, 1.25 GHz grade" width="200">
+
+| figure (sign-off, run r32) | limit or goal | 1.1 GHz fixes | 1.1 GHz release 2.1 (r29) | 1.25 GHz fixes | 1.25 GHz release 2.1 (r29) |
+|---|---|---|---|---|---|
+| verdict | | 29 passed, `record` not yet written | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 |
+| setup func and mbist, SS | goal within 2 ps of release 2.1 | +31.266 ps | +31.266 ps | +17.156 ps | +17.019 ps |
+| setup shift, SS | the same | +1,545.2 ps | +1,545.4 ps | +1,542.0 ps | +1,540.5 ps |
+| hold, every mode, FF | goal at least +9 ps | +9.905 ps | +9.905 ps | +9.890 ps | +9.890 ps |
+| `test_mbist_en`, setup at SS and hold at FF | not negative | +144.7 ps, +70.0 ps | not timed | +123.7 ps, +59.4 ps | not timed |
+| power over the sustained stream | (for the drop) | 70.42 mW | 70.41 mW | 80.99 mW | 80.97 mW |
+| worst static drop | 2.4% | 2.28% (16.0 mV) | 2.28% (15.9 mV) | 1.96% (13.7 mV) | 1.96% (13.7 mV) |
+| clock skew | 80 ps | 35.7 ps | 35.7 ps | 30.9 ps | 31.0 ps |
+| cells added, removed, moved | no start cell moved | 272, 96, 0 | | 272, 95, 0 | |
+
+Closed for release 2.3 so far: the RTL, testbench and constraint patches; the
+tests of each defect in the patched testbench, which fail on release 2.1's RTL
+(`test=malformed` with 2 errors, `test=parity` with 85) and pass on the
+patched RTL in all twelve runs; the change finder, the ECO script and the sign-off
+configurations `signoff/gyulor_pdm_fixes.toml` and
+`signoff/gyulor_pdm_1250_fixes.toml` for both grades; the proof of both ECO
+netlists against the patched RTL; every own check of the 1.1 GHz ECO
+database; and the documents (interface, specification, integration and
+verification notes).
+
+Open: the release run (`make signoff` from a clean checkout with `--record`,
+then `--release` on both fix configurations), which also signs every earlier
+configuration off again; the bad cases of the ECO databases' own checks; and
+the 1.25 GHz ECO database's own checks after its sign-off.
+
+Release 2.3 replaces release 2.1 as the hand-off. Its ECO puts cells on new
+sites, so its base layers differ from release 2.1's, and it carries none of
+release 2.2's spare cells. The `ID` register still reads revision 0x02.
 
 ## Release 2.2: spare cells (in development)
 
@@ -287,7 +343,7 @@ shows the 1.1 GHz grade's base grid before the straps.
 | `tests/` | generated vectors (`tests/cases/`), the macro wrapper test, the own checks' benches and bad inputs |
 | `constraints/` | SDC by mode (func, shift, mbist) and the flow's SDC |
 | `flow/` | the layout's Tcl flow library: floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
-| `eco/` | the hot-spot straps, a metal-only ECO on the routed database; the frame-counter ECO of release 2.1 (RTL and testbench patches, the difference finder and the ECO script) |
+| `eco/` | the hot-spot straps, a metal-only ECO on the routed database; the frame-counter ECO of release 2.1 (RTL and testbench patches, the difference finder and the ECO script); the fix ECO of release 2.3 (RTL, testbench and constraint patches, the change finder, the ECO script and its make rules in `eco/fixes.mk`) |
 | `spares/` | the spare cells of release 2.2: the guarded paths, the spare stage, its views and own checks, the spare list and the spare checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and small utilities |
@@ -335,7 +391,13 @@ rebuilds from the committed files.
   whose final layout is its hand-off database and whose own checks add
   `check-parasitics`. Each grade then runs the frame-counter ECO of release
   2.1 on its hand-off database, its sign-off configuration and its own checks
-  (`make signoff-frames`).
+  (`make signoff-frames`), and the fix ECO of release 2.3 on that ECO's
+  database the same way (`make signoff-fixes`). The spare cells of release
+  2.2 are signed off apart (`make signoff-spares`).
+* `make fixes-sources`, `make fixes`, `make fixes-views`, `make fixes-checks`
+  (with `fixes-checks-bad`), `make fixes-except` and `make fixes-picture` do
+  for the fix ECO what the `frames` targets do for release 2.1's, on the
+  release 2.1 database; `make check-bist-request` times `test_mbist_en`.
 * `make frames-sources` applies the RTL and testbench patches of `eco/` to a
   copy in `build/frames/source`; `make frames` synthesizes the patched RTL and
   runs the ECO on the grade's hand-off database, `make frames-views` writes
