@@ -1,8 +1,8 @@
 diff -ruN a/tb/gpdm_tb_fixes.svh b/tb/gpdm_tb_fixes.svh
 --- a/tb/gpdm_tb_fixes.svh
 +++ b/tb/gpdm_tb_fixes.svh
-@@ -0,0 +1,269 @@
-+// Flush pauses under back-pressure, FLUSH_TIMEOUT written during a pause, and the parity arm across resets
+@@ -0,0 +1,551 @@
++// Flush pauses under back-pressure, FLUSH_TIMEOUT written during a pause, and the parity arm against resets and writes
 +
 +  // Edge on which s_axil_bvalid last rose. A core_clk edge sees the level that
 +  // the edge before it set, so the rise is dated one edge back.
@@ -271,6 +271,288 @@ diff -ruN a/tb/gpdm_tb_fixes.svh b/tb/gpdm_tb_fixes.svh
 +                                          length));
 +    end
 +  endtask
++
++  // Edges of the resets and of lite_clk as the bench sees them. A reset edge is
++  // the first core_clk or lite_clk edge on which the synchronized reset acts.
++  longint lite_edge_seen = 0;
++  longint core_reset_edge = -1;
++  longint lite_reset_edge = -1;
++  bit     core_reset_level = 1'b0;
++  bit     lite_reset_level = 1'b0;
++
++  always @(posedge core_clk) begin : reset_edge_monitor
++    if (lite_clk === 1'b1) begin
++      lite_edge_seen = cycle;
++      if (lite_in_reset() && !lite_reset_level)
++        lite_reset_edge = cycle;
++      lite_reset_level = lite_in_reset();
++    end
++    if (core_in_reset() && !core_reset_level)
++      core_reset_edge = cycle;
++    core_reset_level = core_in_reset();
++  end
++
++  function automatic bit on_lite_edge(input longint edge_index);
++    return (edge_index - lite_edge_seen) % 2 == 0;
++  endfunction
++
++  function automatic longint lite_edge_after(input longint edge_index);
++    return on_lite_edge(edge_index + 1) ? edge_index + 1 : edge_index + 2;
++  endfunction
++
++  // Lags of an armed frame posted from idle with ArmGap idle cycles, measured
++  // at the pins by calibrate_arm_clear
++  localparam int ArmGap = 4;
++  longint start_lag = -1;
++  longint write_lag = -1;
++
++  task automatic post_gapped_frame(input int id, input int pause_at, input int pause_cycles, output int j,
++                                   output longint post_edge);
++    j = jobs_posted;
++    post_edge = cycle - 1;
++    post_job(id, ArmGap, 1'b1, 0, -1, 1'b0, 1'b0, pause_at, pause_cycles);
++    configs_done = jobs_posted;
++  endtask
++
++  task automatic arm_now(input string what);
++    reg_write(RegControl, 32'h100);
++    reg_check(RegControl, 32'h100, {what, ", CONTROL armed before the frame"});
++  endtask
++
++  task automatic check_start_edge(input int j, input longint planned, input string what);
++    while (!job_sof_seen[j])
++      tick();
++    if (job_sof_cycle[j] != planned)
++      report_error($sformatf("%s: start beat taken on edge %0d, planned for %0d", what, job_sof_cycle[j], planned));
++  endtask
++
++  // Finds the write-back of the injected word from CONTROL. A read accepted on
++  // the lite_clk edge that clears the arm still returns 1, and that edge is the
++  // first one after the write-back. Two trains of reads a lite cycle apart give
++  // the clear edge for a start beat on and off a lite_clk edge, and the two
++  // clear edges fix the write-back edge and its lite phase.
++  task automatic calibrate_arm_clear(input int id);
++    int ones [6] = '{1, 1, 1, 1, 1, 1};
++    longint clear_lag [2] = '{-1, -1};
++    longint last_set;
++    longint first_clear;
++    longint post_edge;
++    longint first_read;
++    longint lag;
++    logic [31:0] data;
++    bit start_on_lite;
++    int j;
++    for (int phase = 0; phase < 2; phase++) begin
++      last_set = -1;
++      first_clear = -1;
++      for (int offset = 0; offset < 2; offset++) begin
++        arm_now("calibration");
++        do
++          tick();
++        while (on_lite_edge(cycle - 1) != phase[0]);
++        post_gapped_frame(id, -1, 0, j, post_edge);
++        while (!job_sof_seen[j])
++          tick();
++        lag = job_sof_cycle[j] - post_edge;
++        if (start_lag >= 0 && lag != start_lag)
++          report_error($sformatf("calibration: start beat %0d edges after the post, before %0d", lag, start_lag));
++        start_lag = lag;
++        start_on_lite = on_lite_edge(job_sof_cycle[j]);
++
++        first_read = lite_edge_after(job_sof_cycle[j] + 1) + 2 * offset;
++        for (int i = 0; i < 5; i++) begin
++          wait_edge(first_read + 4 * i - 2, "calibration read");
++          reg_read(RegControl, data);
++          if (model_read_edge != first_read + 4 * i)
++            report_error($sformatf("calibration: CONTROL read accepted on edge %0d, planned for %0d", model_read_edge,
++                                   first_read + 4 * i));
++          lag = model_read_edge - job_sof_cycle[j];
++          if (data === 32'h100)
++            last_set = lag > last_set ? lag : last_set;
++          else if (data === 32'h0)
++            first_clear = (first_clear < 0 || lag < first_clear) ? lag : first_clear;
++          else
++            report_error($sformatf("calibration: CONTROL reads 0x%08h", data));
++        end
++        wait_jobs(5000, "calibration frame");
++        reg_check(RegControl, 32'h0, "calibration, CONTROL after the frame");
++        check_parity_counts(ones, "calibration frame");
++        reg_write(RegControl, 32'h1);
++      end
++      if (last_set < 0 || first_clear != last_set + 2)
++        report_error($sformatf("calibration: CONTROL last read 1 at %0d and first read 0 at %0d edges after the start beat",
++                               last_set, first_clear));
++      clear_lag[start_on_lite] = last_set;
++    end
++
++    // The write-back lies one or two edges ahead of the clear, by its lite phase
++    if (clear_lag[0] < 0 || clear_lag[1] < 0 || (clear_lag[1] - clear_lag[0] != 1 && clear_lag[0] - clear_lag[1] != 1))
++      fail_now($sformatf("calibration: arm cleared %0d and %0d edges after a start beat off and on a lite_clk edge",
++                         clear_lag[0], clear_lag[1]));
++    write_lag = (clear_lag[0] < clear_lag[1] ? clear_lag[0] : clear_lag[1]) - 1;
++    $display("INFO arm cleared %0d and %0d edges after a start beat off and on a lite_clk edge, so the injected word is written %0d edges after it",
++             clear_lag[0], clear_lag[1], write_lag);
++  endtask
++
++  // Posts a frame whose first word is written back on a lite_clk edge or between two
++  task automatic post_aligned_frame(input int id, input bit on_lite, input int pause_at, input int pause_cycles,
++                                    output int j, output longint start_edge, output longint write_edge);
++    longint post_edge;
++    do
++      tick();
++    while (on_lite_edge(cycle - 1 + start_lag + write_lag) != on_lite);
++    post_gapped_frame(id, pause_at, pause_cycles, j, post_edge);
++    start_edge = post_edge + start_lag;
++    write_edge = start_edge + write_lag;
++  endtask
++
++  function automatic string phase_name(input bit on_lite);
++    return on_lite ? "on a lite_clk edge" : "between lite_clk edges";
++  endfunction
++
++  // A core reset of 5 cycles that first acts lead edges after the injecting
++  // write-back. With lead 0 the write-back falls in a reset cycle, does not
++  // count, and the arm must act on the next frame. After that the arm is spent
++  // and the core reset must not let it inject again.
++  task automatic core_reset_after_injection(input int id, input bit on_lite, input int lead);
++    int j;
++    longint start_edge;
++    longint write_edge;
++    longint planned;
++    string what;
++    what = $sformatf("core reset %0d edges after the injected write-back %s", lead, phase_name(on_lite));
++    arm_now(what);
++    post_aligned_frame(id, on_lite, -1, 0, j, start_edge, write_edge);
++    planned = write_edge + lead;
++    wait_edge(planned - 3, what);
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    repeat (5) @(negedge core_clk);
++    core_rst_n = 1'b1;
++    abandon_jobs();
++    check_start_edge(j, start_edge, what);
++    if (core_reset_edge != planned)
++      report_error($sformatf("%s: reset acts on edge %0d, planned for %0d", what, core_reset_edge, planned));
++    $display("INFO %s: start beat on edge %0d, write-back on %0d, reset from %0d", what, start_edge, write_edge,
++             core_reset_edge);
++    wait_cycles(4);
++    reg_check(RegControl, lead == 0 ? 32'h100 : 32'h0, {what, ", CONTROL after the reset"});
++    frame_after_arm(id, lead == 0, {what, ", next frame"});
++  endtask
++
++  // A register port reset of 4 lite cycles that first acts on the count-th
++  // lite_clk edge after the injecting write-back. The core keeps the frame and
++  // its injected word.
++  task automatic lite_reset_after_injection(input int id, input bit on_lite, input int count);
++    int ones [6] = '{1, 1, 1, 1, 1, 1};
++    int j;
++    longint start_edge;
++    longint write_edge;
++    longint planned;
++    string what;
++    what = $sformatf("register port reset on lite_clk edge %0d after the injected write-back %s", count,
++                     phase_name(on_lite));
++    arm_now(what);
++    post_aligned_frame(id, on_lite, -1, 0, j, start_edge, write_edge);
++    planned = lite_edge_after(write_edge) + 2 * (count - 1);
++    wait_edge(planned - 5, what);
++    @(negedge core_clk);
++    lite_rst_n = 1'b0;
++    repeat (8) @(negedge core_clk);
++    lite_rst_n = 1'b1;
++    forget_config();
++    wait_lite_release();
++    check_start_edge(j, start_edge, what);
++    if (lite_reset_edge != planned)
++      report_error($sformatf("%s: reset acts on edge %0d, planned for %0d", what, lite_reset_edge, planned));
++    $display("INFO %s: start beat on edge %0d, write-back on %0d, reset from %0d", what, start_edge, write_edge,
++             lite_reset_edge);
++    reg_check(RegControl, 32'h0, {what, ", CONTROL after the reset"});
++    wait_jobs(5000, what);
++    check_parity_counts(ones, {what, ", injected frame"});
++    reg_write(RegControl, 32'h1);
++    frame_after_arm(id, 1'b0, {what, ", next frame"});
++  endtask
++
++  // The arm is written while a frame pauses ahead of its last word, so that
++  // the injection lands on that word and no later word of the frame can take a
++  // second arm. A second write of CONTROL[8] then completes on the edge that
++  // clears the arm, which counts as a write while armed, or one lite cycle
++  // later, which arms the next frame.
++  task automatic write_meets_arm_clear(input int id, input bit on_lite, input bit later);
++    localparam int PauseCycles = 6;
++    int last_words [6] = '{1, 1, 1, 0, 0, 0};
++    int beats;
++    int j;
++    longint start_edge;
++    longint write_edge;
++    longint last_write_edge;
++    longint arm_edge;
++    longint clear_edge;
++    longint second_edge;
++    logic [31:0] data;
++    string what;
++    what = $sformatf("CONTROL[8] written %s the arm clears, last word written back %s", later ? "a cycle after" : "as",
++                     phase_name(on_lite));
++    reg_check(RegControl, 32'h0, {what, ", CONTROL before the frame"});
++    beats = case_in_count[id];
++    post_aligned_frame(id, on_lite, beats - 2, PauseCycles, j, start_edge, write_edge);
++    last_write_edge = write_edge + beats - 2 + PauseCycles;
++    clear_edge = lite_edge_after(last_write_edge);
++    arm_edge = clear_edge - 6;
++    second_edge = clear_edge + (later ? 2 : 0);
++
++    wait_edge(arm_edge - 4, what);
++    reg_write(RegControl, 32'h100);
++    if (response_rise_edge != arm_edge)
++      report_error($sformatf("%s: arm's response rose on edge %0d, planned for %0d", what, response_rise_edge,
++                             arm_edge));
++    fork
++      begin
++        wait_edge(second_edge - 4, what);
++        reg_write(RegControl, 32'h100);
++        if (response_rise_edge != second_edge)
++          report_error($sformatf("%s: second response rose on edge %0d, planned for %0d", what, response_rise_edge,
++                                 second_edge));
++      end
++      begin
++        // The arm must be down one lite cycle after its clear edge, whatever the write
++        wait_edge(clear_edge, what);
++        reg_read(RegControl, data);
++        if (model_read_edge != clear_edge + 2)
++          report_error($sformatf("%s: CONTROL read accepted on edge %0d, planned for %0d", what, model_read_edge,
++                                 clear_edge + 2));
++        if (data !== 32'h0)
++          report_error($sformatf("%s: CONTROL reads 0x%08h a lite cycle after the arm's clear edge", what, data));
++      end
++    join
++    check_start_edge(j, start_edge, what);
++    $display("INFO %s: last word on edge %0d, responses on %0d and %0d", what, last_write_edge, arm_edge,
++             second_edge);
++
++    wait_jobs(5000, what);
++    reg_check(RegControl, later ? 32'h100 : 32'h0, {what, ", CONTROL after the frame"});
++    check_parity_counts(last_words, {what, ", frame injected in its last word"});
++    reg_write(RegControl, 32'h1);
++    frame_after_arm(id, later, {what, ", next frame"});
++  endtask
++
++  // The arm against resets and writes right after the injection (parity)
++  task automatic arm_after_injection();
++    int id;
++    load_case("w24_h6", id);
++    configure_now(id);
++    calibrate_arm_clear(id);
++    for (int phase = 0; phase < 2; phase++)
++      for (int lead = 0; lead <= 3; lead++)
++        core_reset_after_injection(id, phase[0], lead);
++    for (int phase = 0; phase < 2; phase++)
++      for (int count = 1; count <= 3; count++)
++        lite_reset_after_injection(id, phase[0], count);
++    for (int phase = 0; phase < 2; phase++)
++      for (int later = 0; later < 2; later++)
++        write_meets_arm_clear(id, phase[0], later[0]);
++  endtask
 diff -ruN a/tb/gpdm_tb_tests.svh b/tb/gpdm_tb_tests.svh
 --- a/tb/gpdm_tb_tests.svh
 +++ b/tb/gpdm_tb_tests.svh
@@ -284,13 +566,16 @@ diff -ruN a/tb/gpdm_tb_tests.svh b/tb/gpdm_tb_tests.svh
      finish_run();
    endtask
  
-@@ -416,6 +419,9 @@
+@@ -416,6 +419,12 @@
  
      reg_write(RegControl, 32'h1);
      check_parity_zero("after the last clear");
 +
 +    // The arm through a core reset and a register port reset
 +    arm_across_resets();
++
++    // Resets and a second arm right after the injection
++    arm_after_injection();
      finish_run();
    endtask
  
