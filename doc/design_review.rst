@@ -14,7 +14,10 @@ configurations, and rows F1 to F9 hold what those readings found. The runs of
 the patched testbench are those of ``design_frames.json``. The plan's section
 on the spare cells of release 2.2 was read once more in the same way, against
 the released design's specification, ECO script, sign-off configurations and
-flow settings, and rows G1 to G8 hold what that reading found.
+flow settings, and rows G1 to G8 hold what that reading found. The plan's
+section on the fixes of release 2.3 was read once more in the same way,
+against its patches, its ECO scripts and its sign-off configurations, and rows
+H1 to H5 hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -515,3 +518,50 @@ flow settings, and rows G1 to G8 hold what that reading found.
      - the release record's times (release 2.2 not yet run); two development
        sign-offs side by side with other sessions ran out of memory again
        (r30)
+   * - H1
+     - The tests put resets only around the write response of ``CONTROL[8]``
+       with the engine idle. With ``inject_done_q`` given a core reset, a
+       core reset that acts on the first edge after the injected write-back,
+       when that write-back lands on a ``lite_clk`` edge, clears the flag
+       before the register port sees it, and the next frame injects again
+       (every ``PARITY_COUNTn`` reads 2), yet all twelve runs passed.
+     - serious
+     - ``test=parity`` sweeps a core reset over the 0th to 3rd edge and a
+       register port reset over the 1st to 3rd ``lite_clk`` edge after the
+       injected write-back, on both phases, and a ``CONTROL[8]`` write whose
+       response rises on the edge on which the arm clears.
+     - ``test=parity``: the mutant fails with 7 errors, and a register file
+       whose write wins over the clear with 2
+   * - H2
+     - Release 2.3 is built on release 2.1's databases and puts cells on new
+       sites, so it carries none of release 2.2's spare cells and its base
+       layers differ, which no document said.
+     - minor
+     - The specification, the integration notes and the README say that
+       release 2.3 replaces release 2.1 as the hand-off, needs a base tapeout
+       of its own and has no spare cells.
+     - none (documents)
+   * - H3
+     - Scan chain 1 loses ``inject_armed_q`` and falls from 876 to 875 flops,
+       so its output inversion flips and its patterns change, while the
+       integration notes said the chains were release 2.1's.
+     - minor
+     - The integration notes give chain 1's new length and inversion.
+     - the own scan shift check on both ECO netlists (16 chains, 1,149 cycles)
+   * - H4
+     - ``ID`` keeps revision 0x02 although the abort timing under
+       back-pressure and the meaning of ``CONTROL[8]`` change.
+     - minor
+     - The release changes no register beyond its mends, and the interface
+       document says that software cannot tell release 2.3 from release 2.1
+       by ``ID``.
+     - none (documents)
+   * - H5
+     - The arm's clear was stated from the word's write, but the register
+       port sees the flag one or two ``core_clk`` cycles after the edge that
+       loads the injected write-back, which may itself be a ``lite_clk``
+       edge.
+     - minor
+     - The interface states the clear from that edge.
+     - ``test=parity`` (the reads that find the clearing edge and the reads
+       one ``lite_clk`` cycle after it)

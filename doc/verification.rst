@@ -428,15 +428,32 @@ is an error, and a clean frame follows it.
        until the frame's start beat and 0 within 16 cycles of it, and every
        ``PARITY_COUNTn`` reads exactly 1; and a register port reset of 4, 5
        and 6 ``lite_clk`` cycles after the write: ``CONTROL`` reads 0 and every
-       ``PARITY_COUNTn`` stays 0
+       ``PARITY_COUNTn`` stays 0; a core reset of 5 cycles acting 0 to 3
+       ``core_clk`` edges after the edge that loads the injected write-back,
+       on both ``lite_clk`` phases (from 1 edge on ``CONTROL`` reads 0 and the
+       next frame injects nothing, at 0 the write-back is in a reset cycle and
+       the next frame injects once); a register port reset of 4 cycles acting
+       on the 1st to 3rd ``lite_clk`` edge after the write-back, on both
+       phases; and a second ``CONTROL[8]`` write whose response rises on the
+       edge on which the arm clears (it arms nothing) or one ``lite_clk`` cycle
+       later (it arms once)
 
-On release 2.1's RTL with the patched bench, ``test=malformed`` fails with 2
-errors and ``test=parity`` with 85, and the other ten runs pass. Each case was
+The arm cases find the edge of the injected write-back from the pins: four
+armed frames, with the start beat on and off a ``lite_clk`` edge, each take a
+train of ``CONTROL`` reads at planned edges, which gives the edge on which the
+arm clears, and each later case checks the edges that it hit against its plan.
+A copy of the patched RTL whose ``inject_done_q`` takes the core reset fails
+``test=parity`` with 7 errors, and one whose register file lets a write win
+over the clear fails with 2.
+
+On release 2.1's RTL with the patched bench of the first cases,
+``test=malformed`` fails with 2 errors and ``test=parity`` with 85, and the
+other ten runs pass. Each case was
 also run alone in a copy of the bench, and each failed on release 2.1's RTL
 with the message of its check, except the write of 0 at cycle 34, which
 release 2.1 already kept. On the patched RTL all twelve runs pass, in the
 four-state simulator and in Verilator. ``test=malformed`` now takes 6,703
-cycles and ``test=parity`` 5,263, well within their 60,000-cycle limits.
+cycles and ``test=parity`` 12,113, well within their 60,000-cycle limits.
 
 The stall cases have margins of 10 to 14 cycles: a sweep of the end of the
 stall on the patched RTL moves the kept case to abandoned only when
@@ -488,3 +505,8 @@ These were found by the mutation check or by reading, and are not covered.
   ``lite_clk``, and the bench checks that it is within one.
 * The parity arm cases use ``w24_h6`` (24 x 6), since no 16 x 6 case exists.
   The injected line still passes slots 0 to 5, slot 5 during the flush.
+* The arm cases find their edges with the same clearing edge that they test,
+  so a design that moved the clear and the write-back together would move the
+  plan with them. They run from an idle engine without back-pressure, at the
+  minimum reset lengths only, and leave out core reset leads of 4 edges or
+  more and a register port reset on the write-back edge itself.
