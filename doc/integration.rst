@@ -641,7 +641,7 @@ Timing model. The functional mode now times ``test_mbist_en`` at ``core_clk``
 with the test pins' budget of 40% of the period, so each Liberty model gains a
 setup and a hold check of the pin against ``core_clk``. The pin reaches the 36
 registers of the BIST controller, with +144.7 ps of setup slack at SS and
-+70.0 ps of hold slack at FF in the 1.1 GHz grade and +123.7 and +59.4 ps in
++70.0 ps of hold slack at FF in the 1.1 GHz grade and +123.6 and +59.4 ps in
 the 1.25 GHz grade (``make check-bist-request``, run r32). The chip must time
 the pin as an ordinary ``core_clk`` input. The new read path of ``CONTROL[8]``
 and the taps that the ECO puts on start nets move some arcs against release

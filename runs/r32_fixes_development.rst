@@ -113,23 +113,26 @@ worst paths. ``make check-bist-request`` on the ECO views:
    bist request FF min fall: 36 endpoints at core_clk, worst slack 71.072 ps
    bist request SS: gyulor_pdm_SS.lib holds the setup_rising check of test_mbist_en against core_clk
    bist request FF: gyulor_pdm_FF.lib holds the hold_rising check of test_mbist_en against core_clk
-   bist request SS: 123.678 ps setup, FF: 59.396 ps hold                         (1.25 GHz)
+   bist request SS max rise: 36 endpoints at core_clk, worst slack 126.312 ps      (1.25 GHz)
+   bist request SS max fall: 36 endpoints at core_clk, worst slack 123.562 ps
+   bist request FF min rise: 36 endpoints at core_clk, worst slack 61.725 ps
+   bist request FF min fall: 36 endpoints at core_clk, worst slack 59.438 ps
 
 Its bad case, with release 2.1's functional SDC, gave ``MISS no timed path
-starts at test_mbist_en`` and was rejected. The 1.25 GHz figures above were
-taken before the check timed the two edges apart, so they are the worse of
-the two.
+starts at test_mbist_en`` and was rejected. A first version of the check gave
+``-from`` and ``-rise_from`` together, and then timed the worse edge twice; it
+now names one edge at a time.
 
 Own checks
 ----------
 
-``make fixes-checks`` passed in the 1.1 GHz grade: scan shift of 16 chains
-(1,149 cycles), reset outputs, BIST with and without faults on the ECO
-netlist, utilization, SLVT share, clock tree in every corner and mode, SDC
-read-back within 0.4 ps of the sign-off, latency 6,184 cycles, flat timing,
-the two-step proof, the LEF abstract equal to release 2.1's and the BIST
-request check. In the 1.25 GHz grade every check passed before its sign-off,
-but the SDC read-back, which needs the sign-off's report.
+``make fixes-checks`` passed in both grades: scan shift of 16 chains (1,149
+cycles), reset outputs, BIST with and without faults on the ECO netlist,
+utilization, SLVT share, clock tree in every corner and mode, SDC read-back
+within 0.4 ps of the sign-off, latency 6,184 cycles, flat timing, the
+two-step proof, the LEF abstract equal to release 2.1's and the BIST request
+check, and in the 1.25 GHz grade the parasitics comparison. ``make
+fixes-checks-bad`` rejected every bad case of the 1.1 GHz ECO database.
 
-Unchecked here: the bad cases of the ECO databases' own checks, and the
-release run, which rebuilds every level from a clean checkout.
+Unchecked here: the release run, which rebuilds every level from a clean
+checkout.

@@ -174,7 +174,7 @@ ECO on each grade's release 2.1 database (specification, section "Fixes
 | setup func and mbist, SS | goal within 2 ps of release 2.1 | +31.266 ps | +31.266 ps | +17.156 ps | +17.019 ps |
 | setup shift, SS | the same | +1,545.2 ps | +1,545.4 ps | +1,542.0 ps | +1,540.5 ps |
 | hold, every mode, FF | goal at least +9 ps | +9.905 ps | +9.905 ps | +9.890 ps | +9.890 ps |
-| `test_mbist_en`, setup at SS and hold at FF | not negative | +144.7 ps, +70.0 ps | not timed | +123.7 ps, +59.4 ps | not timed |
+| `test_mbist_en`, setup at SS and hold at FF | not negative | +144.7 ps, +70.0 ps | not timed | +123.6 ps, +59.4 ps | not timed |
 | power over the sustained stream | (for the drop) | 70.42 mW | 70.41 mW | 80.99 mW | 80.97 mW |
 | worst static drop | 2.4% | 2.28% (16.0 mV) | 2.28% (15.9 mV) | 1.96% (13.7 mV) | 1.96% (13.7 mV) |
 | clock skew | 80 ps | 35.7 ps | 35.7 ps | 30.9 ps | 31.0 ps |
