@@ -132,7 +132,9 @@ utilization, SLVT share, clock tree in every corner and mode, SDC read-back
 within 0.4 ps of the sign-off, latency 6,184 cycles, flat timing, the
 two-step proof, the LEF abstract equal to release 2.1's and the BIST request
 check, and in the 1.25 GHz grade the parasitics comparison. ``make
-fixes-checks-bad`` rejected every bad case of the 1.1 GHz ECO database.
+fixes-checks-bad`` rejected every bad case of both ECO databases: the grade's
+own bad cases, the ECO netlist with one gate changed, the abstract with one
+pin moved and release 2.1's functional SDC.
 
 Unchecked here: the release run, which rebuilds every level from a clean
 checkout.
