@@ -183,17 +183,17 @@ ECO on each grade's release 2.1 database (specification, section "Fixes
 Closed for release 2.3 so far: the RTL, testbench and constraint patches; the
 tests of each defect in the patched testbench, which fail on release 2.1's RTL
 (`test=malformed` with 2 errors, `test=parity` with 85) and pass on the
-patched RTL in all twelve runs; the change finder, the ECO script and the sign-off
-configurations `signoff/gyulor_pdm_fixes.toml` and
+patched RTL in all twelve runs; the change finder, the ECO script and the
+sign-off configurations `signoff/gyulor_pdm_fixes.toml` and
 `signoff/gyulor_pdm_1250_fixes.toml` for both grades; the proof of both ECO
-netlists against the patched RTL; every own check of the 1.1 GHz ECO
-database; and the documents (interface, specification, integration and
-verification notes).
+netlists against the patched RTL; every own check of both ECO databases, each
+of whose bad cases is rejected (r32); and the documents (interface,
+specification, integration and verification notes) with review rows H1 to
+H5.
 
 Open: the release run (`make signoff` from a clean checkout with `--record`,
 then `--release` on both fix configurations), which also signs every earlier
-configuration off again; the bad cases of the ECO databases' own checks; and
-the 1.25 GHz ECO database's own checks after its sign-off.
+configuration off again.
 
 Release 2.3 replaces release 2.1 as the hand-off. Its ECO puts cells on new
 sites, so its base layers differ from release 2.1's, and it carries none of
