@@ -61,6 +61,12 @@ the 1.25 GHz grade's configuration is run with ``--release`` as well.
      - releases 1.2 and 2.0 as in r24; both ECO configurations SIGNOFF PASS,
        29 checks, and ``--release`` SIGNOFF PASS, 30 checks each; every own check of both ECO
        databases passes
+   * - 2.3
+     - f1c200d
+     - r33
+     - releases 1.2, 2.0 and 2.1 as in r29; both fix configurations SIGNOFF
+       PASS, 29 checks, and ``--release`` SIGNOFF PASS, 30 checks each; every
+       own check of both fix databases passes
 
 Table of runs
 -------------
@@ -438,3 +444,15 @@ Table of runs
      - 0
      - 0
      - r32_fixes_development.rst
+   * - r33
+     - f1c200d (clean checkout)
+     - make signoff of both grades, both ECO and both fix databases, release
+       runs of the fix configurations
+     - 49,732; 49,720; ECO 50,040; 50,178; fixes 50,180; 50,083
+     - fixes 9,645; 9,700 (placed)
+     - +31.3; +16.2; ECO +31.3; +17.0; fixes +31.3; +17.2
+     - 0
+     - +9.9 ps; +9.7 ps; ECO +9.9 ps; +9.9 ps; fixes +9.9 ps; +9.9 ps
+     - 0
+     - 0
+     - r33_release_2_3.rst

@@ -37,6 +37,25 @@ gyulor_pdm-eco,setup_slack_ns,0.031265
 gyulor_pdm-eco,synth_cells,49732
 gyulor_pdm-eco,timed_endpoints,84594
 gyulor_pdm-eco,wire_length_um,564800
+gyulor_pdm-fixes,bench_cycles,39121
+gyulor_pdm-fixes,bench_latency_cycles,6184
+gyulor_pdm-fixes,bench_pixels_per_kcycle,2000
+gyulor_pdm-fixes,bench_workload_end_ns,35475
+gyulor_pdm-fixes,bench_workload_first_output_ns,5657
+gyulor_pdm-fixes,bench_workload_start_ns,30
+gyulor_pdm-fixes,cell_area_um2,9645.33
+gyulor_pdm-fixes,core_area_um2,64556.4
+gyulor_pdm-fixes,die_area_um2,67122.5
+gyulor_pdm-fixes,excepted_endpoints,16
+gyulor_pdm-fixes,exceptions,11
+gyulor_pdm-fixes,hold_slack_ns,0.009905
+gyulor_pdm-fixes,max_delays_ns,2.727
+gyulor_pdm-fixes,period_ns,0.909
+gyulor_pdm-fixes,power_mw,70.419
+gyulor_pdm-fixes,setup_slack_ns,0.031266
+gyulor_pdm-fixes,synth_cells,50180
+gyulor_pdm-fixes,timed_endpoints,84925
+gyulor_pdm-fixes,wire_length_um,582628
 gyulor_pdm-frames,bench_cycles,39121
 gyulor_pdm-frames,bench_latency_cycles,6184
 gyulor_pdm-frames,bench_pixels_per_kcycle,2000
@@ -94,6 +113,25 @@ gyulor_pdm_1250,setup_slack_ns,0.016231
 gyulor_pdm_1250,synth_cells,49720
 gyulor_pdm_1250,timed_endpoints,84594
 gyulor_pdm_1250,wire_length_um,579789
+gyulor_pdm_1250-fixes,bench_cycles,39121
+gyulor_pdm_1250-fixes,bench_latency_cycles,6184
+gyulor_pdm_1250-fixes,bench_pixels_per_kcycle,2000
+gyulor_pdm_1250-fixes,bench_workload_end_ns,31187
+gyulor_pdm_1250-fixes,bench_workload_first_output_ns,4973
+gyulor_pdm_1250-fixes,bench_workload_start_ns,26
+gyulor_pdm_1250-fixes,cell_area_um2,9699.69
+gyulor_pdm_1250-fixes,core_area_um2,64556.4
+gyulor_pdm_1250-fixes,die_area_um2,67122.5
+gyulor_pdm_1250-fixes,excepted_endpoints,16
+gyulor_pdm_1250-fixes,exceptions,11
+gyulor_pdm_1250-fixes,hold_slack_ns,0.00989
+gyulor_pdm_1250-fixes,max_delays_ns,2.4
+gyulor_pdm_1250-fixes,period_ns,0.8
+gyulor_pdm_1250-fixes,power_mw,80.9928
+gyulor_pdm_1250-fixes,setup_slack_ns,0.017156
+gyulor_pdm_1250-fixes,synth_cells,50083
+gyulor_pdm_1250-fixes,timed_endpoints,84925
+gyulor_pdm_1250-fixes,wire_length_um,605150
 gyulor_pdm_1250-frames,bench_cycles,39121
 gyulor_pdm_1250-frames,bench_latency_cycles,6184
 gyulor_pdm_1250-frames,bench_pixels_per_kcycle,2000

@@ -52,22 +52,25 @@ they serve.
 | 2.1 (first run, not signed off) | 0e1e339 | r27 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF FAIL on one own goal, shift-mode setup 12.1 ps (1.1 GHz) and 9.3 ps (1.25 GHz) beyond its 2 ps allowance; `--release` not run | `FRAME_COUNT`, `CONTROL[1]` and `ID` revision 0x02 as a functional ECO on both grades |
 | 2.1 | c95022c | r29 | releases 1.2 and 2.0 rebuilt with their verdicts and figures; both ECO configurations SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, 30 checks each; every own check of both ECO databases passes | the ECO keeps its new wires and cells off the worst scan shift paths |
 | 2.2 (development, not released) | f152988 | r31 | no release run; development sign-off: 1.1 GHz spares SIGNOFF PASS, 29 checks, 1.25 GHz spares SIGNOFF FAIL on clock slew at 8 spare flop clock pins; own checks open (skew, Liberty arcs, reach at 1.25 GHz) | spare cells in both grades' release 2.1 databases |
-| 2.3 (development, no release run yet) | 31fd011 | r32 | no release run; development sign-off: 1.1 GHz fixes 29 checks passed (`record` not yet written), 1.25 GHz fixes SIGNOFF PASS, 29 checks | the flush pause count, the parity injection arm and `test_mbist_en` timed at speed, as a functional ECO on both grades' release 2.1 databases |
+| 2.3 | f1c200d | r33 | releases 1.2, 2.0 and 2.1 rebuilt with their verdicts and figures; both fix configurations SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, 30 checks each; every own check of both fix databases passes | the flush pause count, the parity injection arm and `test_mbist_en` timed at speed, as a functional ECO on both grades' release 2.1 databases (development runs r32) |
 
 Each release is `make signoff` from a clean checkout under the project's
 parent, with `--record`, and then `signoff run --release` on the same
 checkout: on the hand-off configuration `signoff/gyulor_pdm_eco.toml` of the
 1.1 GHz grade, from release 2.0 also on `signoff/gyulor_pdm_1250.toml`, and
 for release 2.1 on the two ECO configurations `signoff/gyulor_pdm_frames.toml`
-and `signoff/gyulor_pdm_1250_frames.toml`.
+and `signoff/gyulor_pdm_1250_frames.toml`, for release 2.3 on the two fix
+configurations `signoff/gyulor_pdm_fixes.toml` and
+`signoff/gyulor_pdm_1250_fixes.toml`.
 Release 2.0 was first run at 8a7c685 (r22), where the 1.25 GHz grade's own
 read-back of its view SDC missed by 0.7 ps. The grade's views now hold an SDC
 for each mode and corner (r23), and r24 repeated the release at af02818 with
 the same layouts and figures. Release 2.1 was first run at 0e1e339 (r27),
 where both ECO configurations missed their shift-mode setup goal, and again
-at c95022c (r29) with the ECO's guarded shift paths (r28). Commits after
-c95022c change documents, records and the recorded figures of the two ECO
-configurations that r29 renewed, none of which changes a build input.
+at c95022c (r29) with the ECO's guarded shift paths (r28). Release 2.3 was
+run at f1c200d (r33). Commits after f1c200d change documents, records, the
+recorded figures of the two fix configurations and `tools/README.rst`, none
+of which changes a build input.
 
 ## Targets
 
@@ -149,9 +152,13 @@ frames-checks-bad`). Nothing of release 2.1 is open.
 
 ## Release 2.3: fixes
 
-**Release 2.3 has no release run yet.** The figures below come from the
-development runs r32 (commits 83d275f and 31fd011, in the development build
-folder, after rebuilding both grades' release 2.1 databases). Three patches
+**Release 2.3 (run r33, commit f1c200d, a clean checkout) is signed off on
+both grades.** `make signoff` rebuilt releases 1.2, 2.0 and 2.1 with their
+verdicts and recorded figures, and ran the fix ECO of each grade on its
+release 2.1 database. Both fix configurations gave SIGNOFF PASS with 29
+checks, and `signoff run --release` gave SIGNOFF PASS with 30 checks on each,
+with nothing open. The figures below are r33's, which equal those of the
+development runs r32. Three patches
 of `eco/` take release 2.1's patched copy of the RTL, the testbench and the
 constraints a step further (`make fixes-sources`), and `make fixes` runs the
 ECO on each grade's release 2.1 database (specification, section "Fixes
@@ -168,9 +175,9 @@ ECO on each grade's release 2.1 database (specification, section "Fixes
 
 <img src="runs/r32_fixes_1100.png" alt="fix ECO, 1.1 GHz grade" width="200"> <img src="runs/r32_fixes_1250.png" alt="fix ECO, 1.25 GHz grade" width="200">
 
-| figure (sign-off, run r32) | limit or goal | 1.1 GHz fixes | 1.1 GHz release 2.1 (r29) | 1.25 GHz fixes | 1.25 GHz release 2.1 (r29) |
+| figure (sign-off, run r33) | limit or goal | 1.1 GHz release 2.3 | 1.1 GHz release 2.1 | 1.25 GHz release 2.3 | 1.25 GHz release 2.1 |
 |---|---|---|---|---|---|
-| verdict | | 29 passed, `record` not yet written | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 |
+| verdict, `--release` | | SIGNOFF PASS, 30 | SIGNOFF PASS, 30 (r29) | SIGNOFF PASS, 30 | SIGNOFF PASS, 30 (r29) |
 | setup func and mbist, SS | goal within 2 ps of release 2.1 | +31.266 ps | +31.266 ps | +17.156 ps | +17.019 ps |
 | setup shift, SS | the same | +1,545.2 ps | +1,545.4 ps | +1,542.0 ps | +1,540.5 ps |
 | hold, every mode, FF | goal at least +9 ps | +9.905 ps | +9.905 ps | +9.890 ps | +9.890 ps |
@@ -180,20 +187,17 @@ ECO on each grade's release 2.1 database (specification, section "Fixes
 | clock skew | 80 ps | 35.7 ps | 35.7 ps | 30.9 ps | 31.0 ps |
 | cells added, removed, moved | no start cell moved | 272, 96, 0 | | 272, 95, 0 | |
 
-Closed for release 2.3 so far: the RTL, testbench and constraint patches; the
+Closed for release 2.3: the RTL, testbench and constraint patches; the
 tests of each defect in the patched testbench, which fail on release 2.1's RTL
 (`test=malformed` with 2 errors, `test=parity` with 85) and pass on the
 patched RTL in all twelve runs; the change finder, the ECO script and the
 sign-off configurations `signoff/gyulor_pdm_fixes.toml` and
 `signoff/gyulor_pdm_1250_fixes.toml` for both grades; the proof of both ECO
-netlists against the patched RTL; every own check of both ECO databases, each
-of whose bad cases is rejected (r32); and the documents (interface,
+netlists against the patched RTL; every own check of both ECO databases,
+each of whose bad cases is rejected (r32); the sign-off of both fix
+configurations with `--release` (r33); and the documents (interface,
 specification, integration and verification notes) with review rows H1 to
-H5.
-
-Open: the release run (`make signoff` from a clean checkout with `--record`,
-then `--release` on both fix configurations), which also signs every earlier
-configuration off again.
+H5. Nothing of release 2.3 is open.
 
 Release 2.3 replaces release 2.1 as the hand-off. Its ECO puts cells on new
 sites, so its base layers differ from release 2.1's, and it carries none of
@@ -363,7 +367,9 @@ rebuilds from the committed files.
   for the two ECO configurations' design and bench, which are the only
   landing check of the patched testbench; 24.6 minutes on a clean clone of
   45e145d, with the spare configurations' lock and design groups and the
-  release 2.1 files check, while other sessions ran beside it): the model's self-checks, the macro wrapper test, `signoff run
+  release 2.1 files check, while other sessions ran beside it; 16.8 minutes on
+  a clean clone of 2cdbd44, with the fix configurations' lock, design and
+  bench, beside a release sign-off): the model's self-checks, the macro wrapper test, `signoff run
   --only lock,design,bench,coverage,mutants`, synthesis through global
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
@@ -375,10 +381,12 @@ rebuilds from the committed files.
   and checks are unchanged, with the commands of its layout, views, sign-off
   and checks in both grades (`check-release-files-2-1`, with its bad case),
   the patched design and bench of the ECO configuration (`signoff run --only
-  lock,design,bench`), the spare configuration's lock and design groups, the
+  lock,design,bench`), the same for the fix configuration, the spare
+  configuration's lock and design groups, the
   counters' unit testbench with its bad case, and then the same function
   checks, reset bench, flow, equivalence, early sign-off, floorplan check,
-  ECO design and bench and spare lock and design for the 1.25 GHz grade
+  ECO design and bench, fix design and bench and spare lock and design for the
+  1.25 GHz grade
   (`make GRADE=1250 ci-grade`).
 * `GRADE=1250` on any target below builds or checks the 1.25 GHz grade in
   `build/grade_1250/`; without it every target is that of release 1.2.
