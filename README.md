@@ -158,11 +158,10 @@ verdicts and recorded figures, and ran the fix ECO of each grade on its
 release 2.1 database. Both fix configurations gave SIGNOFF PASS with 29
 checks, and `signoff run --release` gave SIGNOFF PASS with 30 checks on each,
 with nothing open. The figures below are r33's, which equal those of the
-development runs r32. Three patches
-of `eco/` take release 2.1's patched copy of the RTL, the testbench and the
-constraints a step further (`make fixes-sources`), and `make fixes` runs the
-ECO on each grade's release 2.1 database (specification, section "Fixes
-(release 2.3)"):
+development runs r32. Three patches of `eco/` take release 2.1's patched
+copy of the RTL, the testbench and the constraints a step further (`make
+fixes-sources`), and `make fixes` runs the ECO on each grade's release 2.1
+database (specification, section "Fixes (release 2.3)"):
 
 * The pause of a frame running in step with a flush is counted in advancing
   cycles only, so output back-pressure neither counts nor ends it, and the
@@ -193,8 +192,8 @@ tests of each defect in the patched testbench, which fail on release 2.1's RTL
 patched RTL in all twelve runs; the change finder, the ECO script and the
 sign-off configurations `signoff/gyulor_pdm_fixes.toml` and
 `signoff/gyulor_pdm_1250_fixes.toml` for both grades; the proof of both ECO
-netlists against the patched RTL; every own check of both ECO databases,
-each of whose bad cases is rejected (r32); the sign-off of both fix
+netlists against the patched RTL; every own check of both ECO databases
+(r32, r33), each of whose bad cases is rejected (r32); the sign-off of both fix
 configurations with `--release` (r33); and the documents (interface,
 specification, integration and verification notes) with review rows H1 to
 H5. Nothing of release 2.3 is open.
