@@ -422,10 +422,11 @@ The register port is AXI4-Lite with 32-bit data and an 8-bit byte address.
 Bits outside a register's fields read 0.
 Write address and write data are accepted independently, in either order, one
 of each outstanding. ``s_axil_bvalid`` rises on the ``lite_clk`` edge after the
-one that accepts the later of the address and the data. A read is accepted when no read response is pending, and its data follow
-one cycle later. ``wstrb`` selects bytes of a writable register. An address not
-in the table reads 0 and ignores writes, with response ``SLVERR`` (2). Every
-other access answers ``OKAY`` (0).
+one that accepts the later of the address and the data. A read is accepted when
+no read response is pending, and its data follow one cycle later. ``wstrb``
+selects bytes of a writable register. An address not in the table reads 0 and
+ignores writes, with response ``SLVERR`` (2). Every other access answers
+``OKAY`` (0).
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +531,9 @@ high on an edge. Both wrap from 65,535 to 0.
 
 Input minus output, modulo 65,536, is the number of frames in flight or lost
 inside the block, plus the beats with ``tuser`` inside a frame (``SOF_MID``),
-which count as start beats too. A frame lost to a core reset stays counted on the input side
-only. A frame that the sensor receiver drops while ``s_axis_tready`` is low
-never reaches the block and is not counted.
+which count as start beats too. A frame lost to a core reset stays counted on
+the input side only. A frame that the sensor receiver drops while
+``s_axis_tready`` is low never reaches the block and is not counted.
 
 .. list-table::
    :header-rows: 1
