@@ -368,7 +368,8 @@ rebuilds from the committed files.
   45e145d, with the spare configurations' lock and design groups and the
   release 2.1 files check, while other sessions ran beside it; 16.8 minutes on
   a clean clone of 2cdbd44, with the fix configurations' lock, design and
-  bench, beside a release sign-off): the model's self-checks, the macro wrapper test, `signoff run
+  bench, beside a release sign-off, and 15.7 minutes alone on a clean clone of
+  69d2d7a): the model's self-checks, the macro wrapper test, `signoff run
   --only lock,design,bench,coverage,mutants`, synthesis through global
   placement with its checks and equivalence to the RTL, `signoff run --early`
   on the placed DEF, the floorplan check with its bad case, and the check that
