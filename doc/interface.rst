@@ -306,7 +306,10 @@ well-formed input without back-pressure never sees the third case.
 
 The configuration (``WIDTH``, ``HEIGHT``, ``BORDER``, ``FLAT_THRESHOLD``,
 ``DOLP_THRESHOLD``) is sampled from the registers when the start-of-frame beat
-is accepted. A register write during a frame affects the next frame only.
+is accepted. A start-of-frame beat accepted on the edge on which a register
+write takes effect (the ``lite_clk`` edge on which ``s_axil_bvalid`` rises)
+samples the value before the write, and one accepted on any later edge samples
+the new value. A register write during a frame affects the next frame only.
 ``FLUSH_TIMEOUT`` is the exception: it is read live, in every cycle that a
 paused frame holds a flush. The
 results of each frame are computed with that frame's own sampled
@@ -392,9 +395,10 @@ Throughput and latency. With ``m_axis_tready`` held high and input beats
 every cycle, the output carries one beat (two pixels) every cycle from the
 first result beat of a frame to its last. The first result beat of a frame
 leaves at most ``3 * WIDTH / 2 + 64`` cycles after the frame's first input
-beat is accepted. At a width of 4,096 the limit is 6,208 cycles, and the
-block takes 6,184 (run r17). Both grades have the same pipeline, so the cycles
-are the same:
+beat is accepted. For a frame whose start-of-frame beat waited for the flush of
+a frame of another width, the limit counts from the end of that flush. At a
+width of 4,096 the limit is 6,208 cycles, and the block takes 6,184 (run r17).
+Both grades have the same pipeline, so the cycles are the same:
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +560,13 @@ from its input start beat until its output start beat has been counted. Without
 back-pressure the output start beat is taken at most ``3 * WIDTH / 2 + 64``
 cycles after the input start beat (the latency limit under "Output stream"), so
 a read accepted from 2 to ``3 * WIDTH / 2 + 66`` ``core_clk`` cycles after the
-input start beat may read 1 more than before the frame. Frames start at least
-``2 * WIDTH`` cycles apart, so without back-pressure the difference reads at
-most 1 from a width of 132 up, at most 2 from 28 to 128, and at most 3 from 16
-to 24. Back-pressure holds the output start beat and lengthens the window.
+input start beat may read 1 more than before the frame. For a frame whose start
+beat waited for the flush of a frame of another width, the window still opens 2
+cycles after the start beat, and it closes ``3 * WIDTH / 2 + 66`` cycles after
+the end of that flush. Frames start at least ``2 * WIDTH`` cycles apart, so
+without back-pressure the difference reads at most 1 from a width of 132 up, at
+most 2 from 28 to 128, and at most 3 from 16 to 24. Back-pressure holds the
+output start beat and lengthens the window.
 
 Clear. A write of 1 to ``CONTROL[1]`` clears the counts while keeping the
 frames in flight: the input count becomes input minus output and the output

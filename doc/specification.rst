@@ -400,8 +400,9 @@ thresholds even while the next frame is being input.
 Latency
 -------
 
-Cycles from the first pixel of a frame at the input pins to its result at the
-output pins, with no back-pressure and input every cycle:
+Cycles from the first pixel of a frame at the input pins (for a start that
+waited for the flush of another width, from the end of that flush) to its
+result at the output pins, with no back-pressure and input every cycle:
 
 .. list-table::
    :header-rows: 1
