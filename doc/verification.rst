@@ -503,6 +503,9 @@ These were found by the mutation check or by reading, and are not covered.
   of the start beat, not to the cycle. The write response of ``FLUSH_TIMEOUT``
   may land one cycle either side of its target, because of the phase of
   ``lite_clk``, and the bench checks that it is within one.
+* The locked bench times the latency only of frames that did not wait for a
+  flush of another width. For a frame that did, the limit counts from the end
+  of that flush (interface document, "Output stream"), and no run measures it.
 * The parity arm cases use ``w24_h6`` (24 x 6), since no 16 x 6 case exists.
   The injected line still passes slots 0 to 5, slot 5 during the flush.
 * The arm cases find their edges with the same clearing edge that they test,
